@@ -1,0 +1,248 @@
+Phase-coherence engine
+======================
+
+The phase-coherence engine keeps the four ports of the analyzer's receiver
+phase-coherent when each port's LO is offset from the source, as in mixer and
+harmonic measurements. It mixes eight real IF receivers to baseband,
+integrates one complex result per receiver and sweep point, and steers one NCO
+phase accumulator per port from that port's reference receiver. There is one
+engine per chip, built as one flat block in IHP SG13G2 with a 115 MHz core
+clock and eight SRAM macros.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document gives the structure behind it, the clocking, the
+memories, the floorplan and the budgets, and derives the main sizes.
+
+Structure
+---------
+
+The block is flat. The tracking loop runs through every unit in one-cycle and
+few-cycle steps, so a partition boundary would cut it into port budgets.
+Timing across levels therefore reduces to the block's own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (module)
+     - count
+     - job
+   * - ``pce_lane_scheduler``
+     - 1
+     - input register, beat classes, alignment, stream position, issue of the
+       LO four beats ahead
+   * - ``pce_nco``
+     - LANES
+     - port phase select, table SRAM read, interpolation, quadrant fold, LO
+       FIFO
+   * - ``pce_mixer``
+     - LANES
+     - two 14 x 16 Booth multipliers, I and Q
+   * - ``pce_integrator``
+     - 8
+     - 48-bit I and Q sums over a point, clip flags
+   * - ``pce_tracker``
+     - 4
+     - image sum, phase detector, normalization, loop filter, drift product,
+       phase accumulator, state memory
+   * - ``pce_point_control``
+     - 1
+     - point queue, arming, frequency words, ``seq_`` handshake, state clear
+       and write-back
+   * - ``pce_result``
+     - 1
+     - two record buffers, rounding, ``east_`` link
+   * - ``pce_csr``
+     - 1
+     - register-port front end on ``clk_csr``, handshake crossing, register
+       file on ``clk_core``
+   * - wrappers
+     -
+     - ``pce_sram_256x32``, ``pce_sram_512x64``, ``pce_clock_gate``,
+       ``pce_sync``, ``pce_reset_sync``, ``pce_booth_multiplier``
+
+The multipliers use radix-4 Booth recoding of the multiplier operand as in
+*Projeto de um multiplicador em ponto flutuante* (Nishida, 2013), section 5.5
+and its encoder table. Their product is exact. The truncation of section 5.7.2
+is not used, because a rounding bias in any product that feeds the tracker
+integrates into phase drift. Every such product is rounded to nearest, ties to
+even, outside the multiplier.
+
+Throughput
+----------
+
+Each lane takes one 14-bit sample per cycle. At ``LANES = 4`` the engine takes
+four samples per cycle, 460 MS/s in all or 57.5 MS/s per receiver, and a frame
+of eight receivers takes two cycles. ``LANES = 2`` halves that. The built
+size is four lanes (see Size).
+
+Pipeline and latency
+--------------------
+
+Edge E samples a beat into the input register. The LO for that beat was
+issued four beats earlier, so the table read lies inside the loop but outside
+the path from the pins to the accumulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - reference sample of port p
+     - drift to the other ports
+   * - E
+     - input register
+     -
+   * - E + 1, E + 2
+     - mixer product, exact, 30 bits
+     -
+   * - E + 3
+     - rounding to 18 bits, two-frame sum z
+     -
+   * - E + 4, E + 5
+     - phase detector products and difference
+     -
+   * - E + 6
+     - normalized error e_n
+     -
+   * - E + 7
+     - v and proportional term g
+     - source port's v is d
+   * - E + 8
+     - phi_p += g
+     - h_p x d, first stage
+   * - E + 9
+     -
+     - t_p, used by the next frame advance
+
+The own port's correction reaches its accumulator at edge E + 8, the eighth
+edge after the sample, against the specification's 12. The drift term is
+ready at E + 9 and enters at the next frame advance, which at full rate is at
+most two edges later. The frame advance phi += f + v + t + g is the one-cycle
+recurrence. An assertion in the RTL holds the 12-cycle deadline, and the
+reference model is cycle-exact on these edges.
+
+The NCO issues the LO of a beat at the edge after the beat four beats earlier
+was sampled: the table SRAM reads at that edge, its data is registered at the
+macro pins one edge later, the interpolation product one edge after that, and
+the folded LO enters a four-entry FIFO at the fourth edge. At full rate the
+beat arrives at that same edge, and with gaps the LO waits in the FIFO.
+
+The loop delay from a frame's phase to its correction is about six frames at
+full rate, which bounds the loop gains. ``model/gain_study.py`` shows which
+gains stay stable over 40 dB of signal level.
+
+The result latency counts from edge T, which samples a point's last sample.
+Receiver 7's sum is complete at T + 3, the sums are copied into a record
+buffer at T + 4, the header is offered from T + 6 and the eight receiver beats
+follow, so the last beat transfers at T + 15 with the link ready, against the
+specification's 17. The schedule counts from T alone, so the latency is the
+same for every point and every valid pattern.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - access
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78 um)
+     - 4, one per lane
+     - NCO quarter-wave table
+     - read every issue while enabled; written through the register port only
+       while disabled
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um)
+     - 4, one per port
+     - tracker state by frequency index
+     - read at a point's accept edge, written at its write-back, cleared after
+       a core reset
+
+At the slow corner the 256x32 reads in 5.1 to 5.4 ns and the 512x64 in 6.4 to
+6.6 ns, against the 8.695 ns period. Each read data bus goes straight into
+registers at the macro's pins. Input hold at the slow corner is large (about
+1.0 ns on the data inputs), so the SRAM clock pins are taken from the tree
+about 1.0 ns ahead of the register leaves. ``A_DLY`` is tied to 1 and the BIST
+inputs are tied inactive.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk_core`` (115 MHz) clocks everything but the register-port front end,
+which runs on ``clk_csr`` (50 MHz, asynchronous). A request crosses as a
+four-phase level handshake with a two-stage synchronizer in each direction.
+Address, write data and read data are held while the request or acknowledge
+level is high, so they cross as qualified data. The timing constraints bound
+the crossings with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold`` rather than clock groups.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. In test mode the synchronizers pass the reset
+pins straight through, so that resets are controllable.
+
+Scan is full. Every flip-flop becomes ``sg13g2_sdfrbpq_1``, in eight balanced
+chains on ``clk_core`` and one on ``clk_csr``, stitched by placement. No chain
+ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+``pce_clock_gate``, with the test enable on ``scan_enable``: one for each lane,
+each integrator bank, each tracker port, the result buffer and the register
+file.
+
+Size
+----
+
+The plan estimated about 37,800 cells at four lanes. The rule for ``LANES``
+is the value among 4, 5 and 6 whose trial synthesis lies nearest 32,000
+cells, since fewer lanes miss four samples per cycle. When four lanes already
+exceed 32,000, ``LANES`` stays 4 and the planned size is corrected to the
+measured count. The RTL builds ``LANES`` of 2 and 4, the values that divide a
+frame into whole beats. The trial count by unit is in runs/.
+
+Floorplan
+---------
+
+Data enter at the west and leave at the east, the sequencer is north and the
+register port south. Two state SRAMs sit side by side along the south core
+edge (MX, pins up) and two along the north core edge (R0, pins down), so that
+all four face the logic between them. The four table SRAMs form a 2 x 2
+cluster near the west edge of the middle band, rows back to back with pins
+facing out (lower row R0, upper row MX). Lanes 0 and 1 lie below the cluster
+and lanes 2 and 3 above it, each next to its table's pins, with their west
+pins beside them. The tracker and the phase accumulators sit east of the
+cluster, the integrators east of the tracker, and the result buffer at the
+east edge with the ``east_`` pins. The register file sits above the south gap.
+
+Starting utilization is the standard-cell area S of the synthesized netlist
+(before scan replacement, without fill or taps) over the core area less the
+macro area. The eight macros cover 798,364 um2, so at 47% the core area is
+798,364 + S / 0.47 um2, at 1.6:1. The gap between each state SRAM pair is the
+core width less 1,568.96 um, and takes the ``csr_``, ``scan_``, clock and
+reset pins at the south and the ``seq_`` pins at the north. The outline is
+fixed at RTL freeze from the measured S.
+
+West and east pins stay between the top of the south state SRAMs and 0.69 of
+the base height, which keeps them out of the northern quarter of both
+outlines. The table cluster and the lane channels are placed for the trimmed
+middle band from the start, because the trim takes its whole strip out of
+that band.
+
+The SRAM obstructions cover Metal1 to Metal4, so only Metal5 crosses them and
+vertical traffic uses the gaps and the middle band. The power grid has Metal1
+rails, Metal5 horizontal stripes that also cross every SRAM to reach its
+Metal4 supply pins, and TopMetal1 vertical stripes that are the block's supply
+pins. TopMetal2 belongs to the chip. Signals stay on Metal1 to Metal5.
+
+The floorplan, pin placement and power grid are scripts that find macros and
+pins by query and take the outline as input. The trimmed revision runs them
+with the die 8% shorter from the north: the north state SRAMs and the north
+pins move down by the strip and keep their order and x coordinates, and the
+west, east and south pins and the other macros keep their coordinates.
+
+Timing budget
+-------------
+
+At 8.695 ns with 0.26 ns of setup uncertainty and 5% derating, a stage has
+about 7.2 ns for logic and wire at the slow corner after clock-to-output,
+setup and the scan multiplexer. A 32-bit add, a Booth multiplier stage or a
+port select fits with margin. The SRAM reads leave about 2.5 ns (tables) and
+1.2 ns (state) for wire and setup, so the capture registers sit at the pins.
+Port budgets count from the mean clock arrival at the registers.
