@@ -183,13 +183,19 @@ frame. It loses alignment on:
 - a full beat with ``west_frame`` set where beat 1 of a frame was due, which is
   counted in ``ALIGN_ERRORS`` and then taken as beat 0 of a new frame.
 
-While unaligned, full beats without ``west_frame`` are discarded. The ADC may
+While unaligned, full beats without ``west_frame`` are discarded. Partial
+beats are counted whether or not the engine is aligned, and empty beats are
+ignored even with ``west_frame`` set. Each beat takes effect at the edge after
+the one that sampled it: a partial beat or a misplaced mark sampled at edge E
+drops alignment, drops points and frees buffers at edge E + 1, and
+``seq_ready`` after E + 1 shows the result. The ADC may
 set ``west_frame`` on every beat 0, or only now and then.
 
 The NCO reads its table ahead of the samples. When a full beat is accepted
 while aligned, the engine issues the LO for the beat four beats later in the
-stream. The first four beats after the beat that aligned the engine therefore
-have no LO and are never part of a point. An *issue edge* is the edge after the
+stream. The beat that aligns the engine issues nothing, so it and the four
+beats after it have no LO and are never part of a point, and the first frame
+issue comes with the second beat after it. An *issue edge* is the edge after the
 one that sampled the accepted beat. A *frame issue* is the issue of beat 0 of a
 frame. All lane phases of a frame are fixed at its frame issue.
 
@@ -225,9 +231,10 @@ At ``LANES = 4`` a frame takes two cycles at full rate, so the shortest dwell
 of 16 frames (32 cycles) leaves room to queue the next point once ``seq_ready``
 rises.
 
-The write-back of a point is pending from the frame issue edge of its last
-frame until edge T + 8, where T is the edge that sampled its last sample
-(receiver 7 of its last frame).
+The write-back of a point is pending after its last frame issue edge and
+after edges up to T + 7, where T is the edge that sampled its last sample
+(receiver 7 of its last frame). The write happens at edge T + 8, so the
+earliest accept edge after a point is T + 9.
 
 A point is *dropped* when alignment is lost or ``ENABLE`` is cleared before its
 last sample is sampled. A dropped point sends no record and writes no state,
@@ -241,7 +248,9 @@ A point takes ``DWELL``, and its frequency word for each port
 f_p = ``BASE[p]`` + i x ``STEP[p]`` modulo 2^32 (i its frequency index), from
 the register values at its accept edge.
 
-``seq_locked[p]`` shows the lock state of port p (see Tracking loop).
+``seq_locked[p]`` shows the lock state of port p for the current point, the
+one whose v the frame advances use, which changes at an arming edge (see
+Tracking loop). It is low before the first point.
 
 Tracking loop and arithmetic
 ----------------------------
@@ -263,11 +272,12 @@ Phase to cosine and sine
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 For a phase phi, q = phi[31:30], i = phi[29:22], u = phi[21:14], and
-D = (u - 128) x 201, a signed value. With S and C the sine and cosine halves
+D = (u - 128) x 201, a signed value. D counts the offset from the table angle
+in units of 2^-23 rad, because 201 / 2^23 is (pi/2) / 2^16 within 0.03%. With S and C the sine and cosine halves
 of word i:
 
-- c = SAT(C - RNE(S x D, 15), 16)
-- s = SAT(S + RNE(C x D, 15), 16)
+- c = SAT(C - RNE(S x D, 23), 16)
+- s = SAT(S + RNE(C x D, 23), 16)
 
 The quadrant then gives the LO cosine and sine (cos, sin): q = 0 gives (c, s),
 q = 1 gives (-s, c), q = 2 gives (-c, -s) and q = 3 gives (s, -c).
@@ -294,17 +304,19 @@ IF (a quarter of the per-receiver sample rate).
   Then v = v + RNE(e_n, ``KI``), and the proportional term
   g = RNE(e_n, ``KP``) is added to the port's phase accumulator.
 
-Lock: a port counts consecutive frames n >= 2 with |e_n| < ``LOCK_THRESHOLD``.
-It is locked while the count is at least 8, and a frame over the threshold sets
-the count to 0. At frame 0 of a point the count starts at 8 if the stored lock
-flag is set, else at 0.
+Lock: a port counts consecutive frames n >= 2 with |e_n| < ``LOCK_THRESHOLD``,
+up to 8, at edge E + 7 like v. It is locked while the count is 8, and a frame
+at or over the threshold sets the count to 0. Like v, each port keeps a count
+for the current and the next point. The next point's count is set at its
+arming edge, to 8 if its stored lock flag is set and to 0 otherwise.
 
 Phase accumulators and drift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each port has a phase accumulator phi_p. The source port s is
 ``DRIFT_SOURCE``, and its v is the common drift d. For each other port the
-drift term is t_p = RNE(h_p x d, 12) modulo 2^32, with h_p = ``DRIFT_GAIN[p]``
+drift term is t_p = RNE(h_p x d, 12) modulo 2^32, with d taken as a signed
+32-bit value and h_p = ``DRIFT_GAIN[p]``
 (signed, 12 fraction bits), and t_s = 0.
 
 - At a frame issue edge the frame takes phase phi_p, and phi_p advances by
@@ -325,8 +337,9 @@ their own v while the next point runs.
 
 At arming, the next point's v and lock flag come from its state word, read at
 edge t_a + 1. If its frequency index equals that of the point armed before it,
-they come from that point's v and lock state as held before the arming edge
-instead, because its write-back may come after the read.
+and that point was not dropped, they come from that point's v and lock state
+as held before the arming edge instead, because its write-back may come after
+the read.
 
 State memories
 ~~~~~~~~~~~~~~
@@ -378,7 +391,8 @@ last beat therefore transfers at edge T + 15, whatever the valid pattern on
 the west lanes.
 
 The engine has two record buffers. A point reserves one when it is armed and
-frees it when its last beat transfers, so a stalled link delays new points
+frees it when its last beat transfers (a buffer freed at edge k can be
+reserved from edge k + 1), so a stalled link delays new points
 (through arming and ``seq_ready``) and never loses or mixes a record.
 
 Register port
