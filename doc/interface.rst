@@ -183,7 +183,8 @@ frame. It loses alignment on:
 - a full beat with ``west_frame`` set where beat 1 of a frame was due, which is
   counted in ``ALIGN_ERRORS`` and then taken as beat 0 of a new frame.
 
-While unaligned, full beats without ``west_frame`` are discarded. Partial
+While unaligned, full beats without ``west_frame`` are discarded. While
+``ENABLE`` is clear, every beat is ignored and nothing is counted. Partial
 beats are counted whether or not the engine is aligned, and empty beats are
 ignored even with ``west_frame`` set. Each beat takes effect at the edge after
 the one that sampled it: a partial beat or a misplaced mark sampled at edge E
@@ -384,10 +385,10 @@ to 7 as {I[63:32], Q[31:0]}, each SAT(RNE(sum, ``RESULT_SHIFT``), 32).
 The link is valid/ready: a beat transfers at an edge where ``east_valid`` and
 ``east_ready`` are both high, and ``east_valid``, ``east_last`` and
 ``east_data`` hold until it transfers. With T the edge that sampled the point's
-last sample, the header is offered from edge T + 6, or from the edge of the
+last sample, the header is offered from edge T + 7, or from the edge of the
 previous record's last transfer if that is later, and each further beat is
 offered from the edge of the transfer before it. With ``east_ready`` high, the
-last beat therefore transfers at edge T + 15, whatever the valid pattern on
+last beat therefore transfers at edge T + 16, whatever the valid pattern on
 the west lanes.
 
 The engine has two record buffers. A point reserves one when it is armed and

@@ -131,11 +131,13 @@ full rate, which bounds the loop gains. ``model/gain_study.py`` shows which
 gains stay stable over 40 dB of signal level.
 
 The result latency counts from edge T, which samples a point's last sample.
-Receiver 7's sum is complete at T + 3, the sums are copied into a record
-buffer at T + 4, the header is offered from T + 6 and the eight receiver beats
-follow, so the last beat transfers at T + 15 with the link ready, against the
-specification's 17. The schedule counts from T alone, so the latency is the
-same for every point and every valid pattern.
+Receiver 7's sum is complete at T + 3 and the sums are copied into a record
+buffer at T + 4. The header waits for the lock flags of the last frame, whose
+update lands at T + 7, so it is offered from T + 7 with the flags taken one
+stage early, and the eight receiver beats follow. The last beat transfers at
+T + 16 with the link ready, against the specification's 17. The schedule
+counts from T alone, so the latency is the same for every point and every
+valid pattern.
 
 Memories
 --------

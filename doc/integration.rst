@@ -1,0 +1,52 @@
+Integration notes
+=================
+
+The engine is delivered as a hardened block: a routed database with its GDS,
+a LEF abstract with pin positions, Liberty timing models for the slow, typical
+and fast corners, the final netlist, SPEF and the SDC of each mode. ``make
+views`` writes them under ``build/views/``.
+
+Placement at the top
+--------------------
+
+The block is a rectangle of about 1.6:1, long side west to east. Its signal
+pins lie on Metal2 (north and south edges) and Metal3 (west and east edges).
+The ADC capture block connects on the west edge, the result link on the east
+edge, the sweep sequencer on the north edge and the register port, the clocks,
+the resets and the scan ports on the south edge. West and east pins stay out
+of the northern quarter of the block.
+
+The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
+power grid. TopMetal2 is free for the chip. The supply pins are the TopMetal1
+stripes ``VDD`` and ``VSS``. Connect them from TopMetal2 over their whole
+length.
+
+Clocks and resets
+-----------------
+
+Drive ``clk_core`` at 115 MHz and ``clk_csr`` at 50 MHz. The two clocks are
+asynchronous, and every path between them inside the block goes through a
+synchronizer or is held data qualified by one. Port budgets count from the
+mean clock arrival at the block's registers, so the chip's clock tree should
+deliver the block clock pins with the latency that the timing model states.
+
+The resets are asserted asynchronously and released synchronously inside the
+block. Either may be pulsed alone. The interface specification says what a
+reset of one domain does.
+
+Test
+----
+
+Hold ``scan_enable`` and ``test_mode`` low in functional operation. For scan
+test, raise ``test_mode``, shift at up to 20 MHz on both clock pins with
+``scan_enable`` high, and capture with it low. The nine chains run from
+``scan_in`` to ``scan_out``: chains 0 to 7 on ``clk_core`` and chain 8 on
+``clk_csr``.
+
+Software
+--------
+
+After reset, load the 256 NCO table words, set the loop gains, drift
+settings, dwell and frequency words, and then set ``CONTROL.ENABLE``. The
+ADC must mark receiver 0 with ``west_frame`` at least after every reset and
+resynchronize command.
