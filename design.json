@@ -7,6 +7,9 @@
     "rtl/pce_sram_256x32.sv",
     "rtl/pce_sram_512x64.sv",
     "rtl/pce_booth_multiplier.sv",
+    "rtl/pce_round.sv",
+    "rtl/pce_csr_front.sv",
+    "rtl/pce_register_file.sv",
     "rtl/pce_csr.sv",
     "rtl/pce_lane_scheduler.sv",
     "rtl/pce_nco.sv",
@@ -19,16 +22,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "clk_csr", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_csr",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_csr_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_csr_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pce_tb",
-    "files": ["tb/pce_tb.sv"],
+    "files": [
+      "tb/pce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -47,9 +72,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/pce_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pce_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pce_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["Projeto de um multiplicador em ponto flutuante (Nishida, 2013)"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Projeto de um multiplicador em ponto flutuante (Nishida, 2013)"
+    ]
+  }
 }
