@@ -35,6 +35,7 @@ module pce #(
 
   logic         core_reset_n;
   logic         enable;
+  logic         enable_next;
   logic [15:0]  dwell;
   logic [4:0]   kp;
   logic [4:0]   ki;
@@ -84,7 +85,7 @@ module pce #(
   logic [1:0]   stage2_position;
   logic         stage2_first;
   logic         stage2_second;
-  logic         stage2_before_last;
+  logic         stage2_last;
   logic         stage2_bank;
   logic         stage2_buffer;
   logic         stage3_valid;
@@ -97,7 +98,6 @@ module pce #(
   logic         issue_buffer;
   logic         issue_first;
   logic         issue_second;
-  logic         issue_before_last;
   logic         issue_last;
   logic         frame0_pending;
   logic         active_bank;
@@ -129,6 +129,14 @@ module pce #(
   logic [31:0]  drift;
   logic [3:0]   reference_mixed;
   logic [3:0]   correction_valid;
+  logic [3:0]   detector_valid;
+  logic [3:0]   detector_pending;
+  logic signed [18:0] detector_a_a [4];
+  logic signed [18:0] detector_a_b [4];
+  logic signed [18:0] detector_b_a [4];
+  logic signed [18:0] detector_b_b [4];
+  logic signed [37:0] detector_product_a [2];
+  logic signed [37:0] detector_product_b [2];
 
   logic signed [29:0] product_i [LANES];
   logic signed [29:0] product_q [LANES];
@@ -161,6 +169,7 @@ module pce #(
     .csr_error           (csr_error),
     .csr_rdata           (csr_rdata),
     .enable              (enable),
+    .enable_next         (enable_next),
     .dwell               (dwell),
     .kp                  (kp),
     .ki                  (ki),
@@ -209,7 +218,6 @@ module pce #(
     .issue_buffer        (issue_buffer),
     .issue_first         (issue_first),
     .issue_second        (issue_second),
-    .issue_before_last   (issue_before_last),
     .issue_last          (issue_last),
     .sample              (sample),
     .accept              (accept),
@@ -229,7 +237,7 @@ module pce #(
     .stage2_position     (stage2_position),
     .stage2_first        (stage2_first),
     .stage2_second       (stage2_second),
-    .stage2_before_last  (stage2_before_last),
+    .stage2_last         (stage2_last),
     .stage2_bank         (stage2_bank),
     .stage2_buffer       (stage2_buffer),
     .stage3_valid        (stage3_valid),
@@ -246,6 +254,7 @@ module pce #(
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
     .enable              (enable),
+    .enable_next         (enable_next),
     .dwell               (dwell),
     .base                (base),
     .step                (step),
@@ -262,7 +271,6 @@ module pce #(
     .issue_buffer        (issue_buffer),
     .issue_first         (issue_first),
     .issue_second        (issue_second),
-    .issue_before_last   (issue_before_last),
     .issue_last          (issue_last),
     .frame0_pending      (frame0_pending),
     .active_bank         (active_bank),
@@ -422,7 +430,7 @@ module pce #(
       .product_q              (product_q[LANE]),
       .sample_first           (stage2_first),
       .sample_second          (stage2_second),
-      .sample_before_last     (stage2_before_last),
+      .sample_last            (stage2_last),
       .sample_bank            (stage2_bank),
       .sample_buffer          (stage2_buffer),
       .frame_issue            (frame_issue),
@@ -441,6 +449,14 @@ module pce #(
       .csr_index              (state_index),
       .csr_high               (state_high),
       .csr_write_data         (state_write_data),
+      .detector_valid         (detector_valid[port]),
+      .detector_pending       (detector_pending[port]),
+      .multiplier_a_a         (detector_a_a[port]),
+      .multiplier_a_b         (detector_a_b[port]),
+      .multiplier_b_a         (detector_b_a[port]),
+      .multiplier_b_b         (detector_b_b[port]),
+      .product_a              (detector_product_a[port % 2]),
+      .product_b              (detector_product_b[port % 2]),
       .phase                  (phase[port]),
       .phase_ahead            (phase_ahead[port]),
       .frame_phase            (frame_phase[port]),
@@ -459,12 +475,59 @@ module pce #(
 
   assign state_read_data = port_state_read_data[state_port];
 
+  // Ports p and p + 2 take their reference samples in different beats, so
+  // they share one pair of phase detector multipliers.
+  for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
+    logic               gated_clk;
+    logic               upper;
+    logic signed [18:0] operand_a_a;
+    logic signed [18:0] operand_a_b;
+    logic signed [18:0] operand_b_a;
+    logic signed [18:0] operand_b_b;
+
+    pce_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (|{detector_valid[pair], detector_valid[pair + 2], detector_pending[pair], detector_pending[pair + 2]}),
+      .test_enable (scan_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    // select the operands of the port that has a sample
+    assign upper = detector_valid[pair + 2];
+    assign operand_a_a = upper ? detector_a_a[pair + 2] : detector_a_a[pair];
+    assign operand_a_b = upper ? detector_a_b[pair + 2] : detector_a_b[pair];
+    assign operand_b_a = upper ? detector_b_a[pair + 2] : detector_b_a[pair];
+    assign operand_b_b = upper ? detector_b_b[pair + 2] : detector_b_b[pair];
+
+    pce_booth_multiplier #(.A_WIDTH(19), .B_WIDTH(19)) u_multiplier_a (
+      .clk     (gated_clk),
+      .rst_n   (core_reset_n),
+      .enable  (detector_valid[pair] | detector_valid[pair + 2]),
+      .a       (operand_a_a),
+      .b       (operand_a_b),
+      .product (detector_product_a[pair])
+    );
+
+    pce_booth_multiplier #(.A_WIDTH(19), .B_WIDTH(19)) u_multiplier_b (
+      .clk     (gated_clk),
+      .rst_n   (core_reset_n),
+      .enable  (detector_valid[pair] | detector_valid[pair + 2]),
+      .a       (operand_b_a),
+      .b       (operand_b_b),
+      .product (detector_product_b[pair])
+    );
+
+    // check that the two ports never meet at the multipliers
+    detector_exclusive : assert property (@(negedge clk_core) !(detector_valid[pair] && detector_valid[pair + 2]));
+  end
+
   // The correction of a reference sample sampled at edge E reaches the
   // accumulator at E + 8, inside the 12 edges allowed. The check samples at
   // the falling edge, where the free and the gated registers have both
-  // settled.
+  // settled. A core reset flushes samples in flight, so the check rests
+  // during the state clear that follows it.
   correction_deadline : assert property (@(negedge clk_core)
-    ($past(reference_mixed, 7) & ~correction_valid) == 4'd0);
+    memory_clear || ($past(reference_mixed, 7) & ~correction_valid) == 4'd0);
 
   // record buffers and east link
   pce_result u_result (

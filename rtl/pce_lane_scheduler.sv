@@ -17,7 +17,6 @@ module pce_lane_scheduler #(
   input  logic                issue_buffer,
   input  logic                issue_first,
   input  logic                issue_second,
-  input  logic                issue_before_last,
   input  logic                issue_last,
   output logic [14*LANES-1:0] sample,
   output logic                accept,
@@ -37,7 +36,7 @@ module pce_lane_scheduler #(
   output logic [1:0]          stage2_position,
   output logic                stage2_first,
   output logic                stage2_second,
-  output logic                stage2_before_last,
+  output logic                stage2_last,
   output logic                stage2_bank,
   output logic                stage2_buffer,
   output logic                stage3_valid,
@@ -58,8 +57,7 @@ module pce_lane_scheduler #(
   localparam int BUFFER = 2;
   localparam int FIRST = 3;
   localparam int SECOND = 4;
-  localparam int BEFORE_LAST = 5;
-  localparam int LAST = 6;
+  localparam int LAST = 5;
 
   logic [LANES-1:0] valid_in;
   logic             frame_in;
@@ -72,17 +70,15 @@ module pce_lane_scheduler #(
   logic             lose;
   logic [2:0]       lead;
   logic             consume;
-  logic [6:0]       tag_fifo [4];
-  logic [6:0]       issue_tag;
-  logic [6:0]       head;
+  logic [5:0]       tag_fifo [4];
+  logic [5:0]       issue_tag;
+  logic [5:0]       head;
   logic             stage1_first;
   logic             stage1_second;
-  logic             stage1_before_last;
   logic             stage1_last;
   logic             stage1_bank;
   logic             stage1_buffer;
   logic [1:0]       stage1_position;
-  logic             stage2_last;
 
   // west input registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,7 +158,6 @@ module pce_lane_scheduler #(
   assign issue_tag[BUFFER] = issue_buffer;
   assign issue_tag[FIRST] = issue_first;
   assign issue_tag[SECOND] = issue_second;
-  assign issue_tag[BEFORE_LAST] = issue_before_last;
   assign issue_tag[LAST] = issue_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -190,7 +185,6 @@ module pce_lane_scheduler #(
       stage1_position <= 2'd0;
       stage1_first <= 1'b0;
       stage1_second <= 1'b0;
-      stage1_before_last <= 1'b0;
       stage1_last <= 1'b0;
       stage1_bank <= 1'b0;
       stage1_buffer <= 1'b0;
@@ -198,7 +192,6 @@ module pce_lane_scheduler #(
       stage2_position <= 2'd0;
       stage2_first <= 1'b0;
       stage2_second <= 1'b0;
-      stage2_before_last <= 1'b0;
       stage2_last <= 1'b0;
       stage2_bank <= 1'b0;
       stage2_buffer <= 1'b0;
@@ -211,7 +204,6 @@ module pce_lane_scheduler #(
       stage1_position <= position;
       stage1_first <= head[FIRST];
       stage1_second <= head[SECOND];
-      stage1_before_last <= head[BEFORE_LAST];
       stage1_last <= head[LAST];
       stage1_bank <= head[BANK];
       stage1_buffer <= head[BUFFER];
@@ -219,7 +211,6 @@ module pce_lane_scheduler #(
       stage2_position <= stage1_position;
       stage2_first <= stage1_first;
       stage2_second <= stage1_second;
-      stage2_before_last <= stage1_before_last;
       stage2_last <= stage1_last;
       stage2_bank <= stage1_bank;
       stage2_buffer <= stage1_buffer;

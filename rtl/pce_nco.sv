@@ -165,17 +165,17 @@ module pce_nco (
     end
   end
 
-  // interpolate: c = C - RNE(S x D, 15), s = S + RNE(C x D, 15)
-  pce_round #(.WIDTH(32), .SHIFT_WIDTH(4)) u_round_sine (
+  // interpolate: c = C - RNE(S x D, 23), s = S + RNE(C x D, 23)
+  pce_round #(.WIDTH(32), .SHIFT_WIDTH(5)) u_round_sine (
     .value     (sine_product),
-    .shift     (4'd15),
+    .shift     (5'd23),
     .truncated (sine_truncated),
     .round_up  (sine_round)
   );
 
-  pce_round #(.WIDTH(32), .SHIFT_WIDTH(4)) u_round_cosine (
+  pce_round #(.WIDTH(32), .SHIFT_WIDTH(5)) u_round_cosine (
     .value     (cosine_product),
-    .shift     (4'd15),
+    .shift     (5'd23),
     .truncated (cosine_truncated),
     .round_up  (cosine_round)
   );

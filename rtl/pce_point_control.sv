@@ -4,6 +4,7 @@ module pce_point_control (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
+  input  logic         enable_next,
   input  logic [15:0]  dwell,
   input  logic [127:0] base,
   input  logic [127:0] step,
@@ -20,7 +21,6 @@ module pce_point_control (
   output logic         issue_buffer,
   output logic         issue_first,
   output logic         issue_second,
-  output logic         issue_before_last,
   output logic         issue_last,
   output logic         frame0_pending,
   output logic         active_bank,
@@ -43,12 +43,11 @@ module pce_point_control (
   output logic         point_queued
 );
 
-  logic         ready;
   logic         accept_point;
   logic         queued;
   logic         queued_next;
   logic [8:0]   queued_index;
-  logic [15:0]   queued_dwell;
+  logic [15:0]  queued_dwell;
   logic [15:0]  queued_number;
   logic [3:0]   queued_age;
   logic [8:0]   index_bits;
@@ -63,13 +62,15 @@ module pce_point_control (
   logic [15:0]  frames_left;
   logic         current_buffer;
   logic [8:0]   current_index;
+  logic         previous_valid;
+  logic [8:0]   previous_index;
+  logic         drop_previous;
   logic         last_frame;
   logic         frame_tag_in_point;
   logic         frame_tag_bank;
   logic         frame_tag_buffer;
   logic         frame_tag_first;
   logic         frame_tag_second;
-  logic         frame_tag_before_last;
   logic         frame_tag_last;
   logic         finishing;
   logic         finishing_next;
@@ -85,15 +86,12 @@ module pce_point_control (
   logic         clearing_next;
   logic [8:0]   clear_index;
 
-  // The register holds everything but ENABLE, which comes from the register
-  // file as a register of its own and is combined at the pin.
-  assign seq_ready = ready & enable;
   assign accept_point = seq_point_start & seq_ready;
 
   // arm the queued point
   assign last_frame = current & started & (frames_left == 16'd1);
   assign arm = frame_issue & queued & (queued_age >= 4'd11) & (~current | last_frame) & ~&reserved;
-  assign same_index = current & (current_index == queued_index);
+  assign same_index = previous_valid & (previous_index == queued_index);
   assign reserve_buffer = reserved[0];
   assign reserve_number = queued_number;
   assign reserve_index = queued_index;
@@ -141,9 +139,9 @@ module pce_point_control (
   // seq_ready as a next-state register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready <= 1'b0;
+      seq_ready <= 1'b0;
     end else begin
-      ready <= ~clearing_next & ~queued_next & ~finishing_next;
+      seq_ready <= enable_next & ~clearing_next & ~queued_next & ~finishing_next;
     end
   end
 
@@ -202,7 +200,6 @@ module pce_point_control (
       issue_buffer = current_buffer;
       issue_first = ~started;
       issue_second = second;
-      issue_before_last = frames_left == 16'd2;
       issue_last = frames_left == 16'd1;
     end else begin
       issue_in_point = frame_tag_in_point;
@@ -210,7 +207,6 @@ module pce_point_control (
       issue_buffer = frame_tag_buffer;
       issue_first = frame_tag_first;
       issue_second = frame_tag_second;
-      issue_before_last = frame_tag_before_last;
       issue_last = frame_tag_last;
     end
   end
@@ -223,7 +219,6 @@ module pce_point_control (
       frame_tag_buffer <= 1'b0;
       frame_tag_first <= 1'b0;
       frame_tag_second <= 1'b0;
-      frame_tag_before_last <= 1'b0;
       frame_tag_last <= 1'b0;
     end else if (frame_issue) begin
       frame_tag_in_point <= issue_in_point;
@@ -231,7 +226,6 @@ module pce_point_control (
       frame_tag_buffer <= issue_buffer;
       frame_tag_first <= issue_first;
       frame_tag_second <= issue_second;
-      frame_tag_before_last <= issue_before_last;
       frame_tag_last <= issue_last;
     end else if (alignment_lost || !enable) begin
       frame_tag_in_point <= 1'b0;
@@ -266,6 +260,22 @@ module pce_point_control (
         second <= ~started;
         frames_left <= frames_left - 16'd1;
       end
+    end
+  end
+
+  // The point armed last lends its live v and lock state to a next point of
+  // the same index, because its write-back may come after that point's read.
+  assign drop_previous = current ? drop_current : drop_finishing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      previous_index <= 9'd0;
+    end else if (arm) begin
+      previous_valid <= 1'b1;
+      previous_index <= queued_index;
+    end else if (drop_previous) begin
+      previous_valid <= 1'b0;
     end
   end
 
@@ -311,8 +321,8 @@ module pce_point_control (
     end
   end
 
-  // The header may leave at T + 6, so the record is ready after edge T + 5.
-  assign record_ready = since_last[4];
+  // The header may leave at T + 7, so the record is ready after edge T + 6.
+  assign record_ready = since_last[5];
   assign record_ready_buffer = finishing_buffer;
 
   // clear the state memories after reset

@@ -13,6 +13,7 @@ module pce_register_file (
   output logic         response_error,
   output logic [31:0]  response_read_data,
   output logic         enable,
+  output logic         enable_next,
   output logic [15:0]  dwell,
   output logic [4:0]   kp,
   output logic [4:0]   ki,
@@ -256,6 +257,9 @@ module pce_register_file (
       endcase
     end
   end
+
+  // ENABLE as it will be after this edge
+  assign enable_next = (config_write && register_index == CONTROL_INDEX) ? request_write_data[0] : enable;
 
   // issue the write pulses
   always_ff @(posedge clk or negedge reset_n) begin

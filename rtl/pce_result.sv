@@ -52,6 +52,7 @@ module pce_result (
   logic [63:0]        formatted;
   logic [63:0]        staging;
   logic [63:0]        header;
+  logic [3:0]         header_lock;
 
   // limit to +-(2^31 - 1)
   function automatic logic [31:0] saturate(input logic signed [48:0] value);
@@ -143,7 +144,20 @@ module pce_result (
   );
 
   assign formatted = {saturate(49'(truncated_i) + 49'(round_i)), saturate(49'(truncated_q) + 49'(round_q))};
-  assign header = {number[candidate], 7'd0, index[candidate], dwell[candidate], clip_flags[candidate], 4'd0, lock_flags[candidate]};
+
+  // Ports whose last lock update lands at this edge pass it straight to the
+  // header, so that the header can leave at T + 7.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      if (lock_update[port] && lock_buffer[port] == candidate) begin
+        header_lock[port] = lock_value[port];
+      end else begin
+        header_lock[port] = lock_flags[candidate][port];
+      end
+    end
+  end
+
+  assign header = {number[candidate], 7'd0, index[candidate], dwell[candidate], clip_flags[candidate], 4'd0, header_lock};
 
   // send the header, then eight receivers
   always_ff @(posedge clk or negedge rst_n) begin

@@ -14,7 +14,7 @@ module pce_tracker (
   input  logic signed [29:0] product_q,
   input  logic               sample_first,
   input  logic               sample_second,
-  input  logic               sample_before_last,
+  input  logic               sample_last,
   input  logic               sample_bank,
   input  logic               sample_buffer,
   input  logic               frame_issue,
@@ -33,6 +33,14 @@ module pce_tracker (
   input  logic [8:0]         csr_index,
   input  logic               csr_high,
   input  logic [31:0]        csr_write_data,
+  output logic               detector_valid,
+  output logic               detector_pending,
+  output logic signed [18:0] multiplier_a_a,
+  output logic signed [18:0] multiplier_a_b,
+  output logic signed [18:0] multiplier_b_a,
+  output logic signed [18:0] multiplier_b_b,
+  input  logic signed [37:0] product_a,
+  input  logic signed [37:0] product_b,
   output logic [31:0]        phase,
   output logic [31:0]        phase_ahead,
   output logic [31:0]        frame_phase,
@@ -59,25 +67,19 @@ module pce_tracker (
   logic signed [18:0] sum_q;
   logic               stage3_valid;
   logic               stage3_second;
-  logic               stage3_before_last;
+  logic               stage3_last;
   logic               stage3_bank;
   logic               stage3_buffer;
   logic signed [18:0] predicted_i;
   logic signed [18:0] predicted_q;
-  logic signed [18:0] multiplier_a_a;
-  logic signed [18:0] multiplier_a_b;
-  logic signed [18:0] multiplier_b_a;
-  logic signed [18:0] multiplier_b_b;
-  logic signed [37:0] product_a;
-  logic signed [37:0] product_b;
   logic               stage4_valid;
   logic               stage4_second;
-  logic               stage4_before_last;
+  logic               stage4_last;
   logic               stage4_bank;
   logic               stage4_buffer;
   logic               stage5_valid;
   logic               stage5_second;
-  logic               stage5_before_last;
+  logic               stage5_last;
   logic               stage5_bank;
   logic               stage5_buffer;
   logic [38:0]        power_sum;
@@ -92,7 +94,7 @@ module pce_tracker (
   logic signed [31:0] error;
   logic               stage6_valid;
   logic               stage6_second;
-  logic               stage6_before_last;
+  logic               stage6_last;
   logic               stage6_bank;
   logic               stage6_buffer;
   logic signed [31:0] integral_truncated;
@@ -165,7 +167,7 @@ module pce_tracker (
       sum_q <= '0;
       stage3_valid <= 1'b0;
       stage3_second <= 1'b0;
-      stage3_before_last <= 1'b0;
+      stage3_last <= 1'b0;
       stage3_bank <= 1'b0;
       stage3_buffer <= 1'b0;
     end else begin
@@ -176,36 +178,22 @@ module pce_tracker (
         sum_i <= 19'(reference_i) + 19'(previous_i);
         sum_q <= 19'(reference_q) + 19'(previous_q);
         stage3_second <= sample_second;
-        stage3_before_last <= sample_before_last;
+        stage3_last <= sample_last;
         stage3_bank <= sample_bank;
         stage3_buffer <= sample_buffer;
       end
     end
   end
 
-  // At n = 1 the same multipliers square the new prediction w = z(1).
+  // The two phase detector multipliers are shared with the port two ahead
+  // or behind, whose reference samples come in other beats. At n = 1 they
+  // square the new prediction w = z(1).
   assign multiplier_a_a = stage3_second ? sum_i : sum_q;
   assign multiplier_a_b = stage3_second ? sum_i : predicted_i;
   assign multiplier_b_a = stage3_second ? sum_q : sum_i;
   assign multiplier_b_b = stage3_second ? sum_q : predicted_q;
-
-  pce_booth_multiplier #(.A_WIDTH(19), .B_WIDTH(19)) u_multiplier_a (
-    .clk     (gated_clk),
-    .rst_n   (rst_n),
-    .enable  (stage3_valid),
-    .a       (multiplier_a_a),
-    .b       (multiplier_a_b),
-    .product (product_a)
-  );
-
-  pce_booth_multiplier #(.A_WIDTH(19), .B_WIDTH(19)) u_multiplier_b (
-    .clk     (gated_clk),
-    .rst_n   (rst_n),
-    .enable  (stage3_valid),
-    .a       (multiplier_b_a),
-    .b       (multiplier_b_b),
-    .product (product_b)
-  );
+  assign detector_valid = stage3_valid;
+  assign detector_pending = stage4_valid;
 
   // keep w and carry the tag past the multipliers
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -214,12 +202,12 @@ module pce_tracker (
       predicted_q <= '0;
       stage4_valid <= 1'b0;
       stage4_second <= 1'b0;
-      stage4_before_last <= 1'b0;
+      stage4_last <= 1'b0;
       stage4_bank <= 1'b0;
       stage4_buffer <= 1'b0;
       stage5_valid <= 1'b0;
       stage5_second <= 1'b0;
-      stage5_before_last <= 1'b0;
+      stage5_last <= 1'b0;
       stage5_bank <= 1'b0;
       stage5_buffer <= 1'b0;
     end else begin
@@ -229,12 +217,12 @@ module pce_tracker (
       end
       stage4_valid <= stage3_valid;
       stage4_second <= stage3_second;
-      stage4_before_last <= stage3_before_last;
+      stage4_last <= stage3_last;
       stage4_bank <= stage3_bank;
       stage4_buffer <= stage3_buffer;
       stage5_valid <= stage4_valid;
       stage5_second <= stage4_second;
-      stage5_before_last <= stage4_before_last;
+      stage5_last <= stage4_last;
       stage5_bank <= stage4_bank;
       stage5_buffer <= stage4_buffer;
     end
@@ -273,14 +261,14 @@ module pce_tracker (
       error <= '0;
       stage6_valid <= 1'b0;
       stage6_second <= 1'b0;
-      stage6_before_last <= 1'b0;
+      stage6_last <= 1'b0;
       stage6_bank <= 1'b0;
       stage6_buffer <= 1'b0;
     end else begin
       stage6_valid <= stage5_valid;
       if (stage5_valid) begin
         stage6_second <= stage5_second;
-        stage6_before_last <= stage5_before_last;
+        stage6_last <= stage5_last;
         stage6_bank <= stage5_bank;
         stage6_buffer <= stage5_buffer;
         if (stage5_second) begin
@@ -324,9 +312,9 @@ module pce_tracker (
   assign loop_update = stage6_valid & ~stage6_second;
   assign new_lock = same_index ? lock_count[active_bank][3] : state_read_data[0];
 
-  // The lock state after frame DWELL - 2 goes to the header, because the
-  // last frame's state is not known before the header leaves at T + 6.
-  assign lock_update = loop_update & stage6_before_last;
+  // The header takes the last frame's lock state from count_next, one edge
+  // before the count itself.
+  assign lock_update = loop_update & stage6_last;
   assign lock_buffer = stage6_buffer;
   assign lock_value = count_next[3];
 
