@@ -1,0 +1,122 @@
+# Flow stages of pce
+
+PCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PCE_BUILD ?= $(PCE_ROOT)/build/flow
+PCE_TRIM_BUILD ?= $(PCE_ROOT)/build/flow_trim
+PCE_CORES ?= 8
+PCE_RESULTS = results/ihp-sg13g2/pce/base
+
+PCE_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+
+# Outline: the measured cell area until RTL freeze, then an explicit base core such as --core 1686.24 1054.62
+PCE_OUTLINE ?=
+PCE_OUTLINE_ARGS = $(if $(PCE_OUTLINE),$(PCE_OUTLINE),--cell-area $$(cat $(PCE_BUILD)/cell_area.txt))
+
+# Run a list of ORFS steps in one build folder
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PCE_ROOT)/flow/config.mk \
+  WORK_HOME=$(1) PCE_BUILD_DIR=$(1) PCE_OUTLINE_MK=$(1)/floorplan/outline.mk NUM_CORES=$(PCE_CORES) \
+  $(if $(PCE_RTL),PCE_RTL="$(PCE_RTL)") $(2)
+
+# Write a stage's input digest, touching it only when the content changed
+digest = mkdir -p $(dir $(1)) && { cat $(2) | sha256sum; echo "$(3)"; } > $(1).new && \
+  { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+PCE_RTL_FILES = $(or $(PCE_RTL),$(shell cd $(PCE_ROOT) && python3 -c "import json; print(' '.join('$(PCE_ROOT)/' + f for f in json.load(open('design.json'))['files']))" 2>/dev/null))
+PCE_SYNTH_INPUTS = $(PCE_RTL_FILES) $(PCE_ROOT)/constraints/pce_func.sdc $(PCE_ROOT)/flow/config.mk
+PCE_FLOORPLAN_INPUTS = $(PCE_ROOT)/floorplan/outline.py $(PCE_ROOT)/floorplan/macros.tcl $(PCE_ROOT)/floorplan/pins.tcl \
+  $(PCE_ROOT)/floorplan/pdn.tcl $(PCE_ROOT)/flow/scan_replace.tcl $(PCE_ROOT)/flow/tracks.tcl $(PCE_ROOT)/flow/fastroute.tcl \
+  $(PCE_ROOT)/flow/config.mk
+PCE_PLACE_INPUTS = $(PCE_ROOT)/flow/scan_stitch.tcl $(PCE_ROOT)/flow/config.mk
+
+.PHONY: synth floorplan place place-trim pce-force
+pce-force:
+
+synth: $(PCE_BUILD)/synth.done
+floorplan: $(PCE_BUILD)/floorplan.done
+place: $(PCE_BUILD)/place.done
+place-trim: $(PCE_TRIM_BUILD)/place.done
+
+# Synthesize, then count cells by module and measure S without the synthesis buffers
+$(PCE_BUILD)/stamps/synth.sha: pce-force
+	@$(call digest,$@,$(PCE_SYNTH_INPUTS),$(PCE_RTL_FILES))
+
+$(PCE_BUILD)/synth.done: $(PCE_BUILD)/stamps/synth.sha
+	$(call orfs,$(PCE_BUILD),do-yosys-canonicalize do-yosys do-1_synth)
+	PCE_LIBS="$(PCE_TYP_LIBS)" PCE_RTL_FILES="$(PCE_RTL_FILES)" PCE_SYNC_LIST=$(PCE_BUILD)/synchronizers.txt \
+	  yosys -q -l $(PCE_BUILD)/synchronizers.log -c $(PCE_ROOT)/flow/synchronizers.tcl
+	PCE_DATABASE=$(PCE_BUILD)/$(PCE_RESULTS)/1_synth.odb PCE_AREA_FILE=$(PCE_BUILD)/cell_area.txt \
+	  openroad -exit -no_init -threads $(PCE_CORES) -log $(PCE_BUILD)/cell_area.log $(PCE_ROOT)/flow/measure_area.tcl
+	touch $@
+
+# Floorplan, macros, pins, scan replacement and power grid from the outline
+$(PCE_BUILD)/stamps/floorplan.sha: $(PCE_BUILD)/synth.done pce-force
+	@$(call digest,$@,$(PCE_FLOORPLAN_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/1_2_yosys.v $(PCE_BUILD)/cell_area.txt,$(PCE_OUTLINE))
+
+$(PCE_BUILD)/floorplan.done: $(PCE_BUILD)/stamps/floorplan.sha
+	mkdir -p $(PCE_BUILD)/floorplan
+	python3 $(PCE_ROOT)/floorplan/outline.py $(PCE_OUTLINE_ARGS) --tcl $(PCE_BUILD)/floorplan/geometry.tcl \
+	  --make $(PCE_BUILD)/floorplan/outline.mk --json $(PCE_BUILD)/floorplan/geometry.json
+	$(call orfs,$(PCE_BUILD),do-floorplan)
+	touch $@
+
+# Global placement, scan stitching, repair and detailed placement
+$(PCE_BUILD)/stamps/place.sha: $(PCE_BUILD)/floorplan.done pce-force
+	@$(call digest,$@,$(PCE_PLACE_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/2_floorplan.odb,)
+
+$(PCE_BUILD)/place.done: $(PCE_BUILD)/stamps/place.sha
+	$(call orfs,$(PCE_BUILD),do-place)
+	touch $@
+
+# Trimmed outline: the base netlist in the outline with the strip taken off the north edge
+$(PCE_TRIM_BUILD)/stamps/place.sha: $(PCE_BUILD)/synth.done pce-force
+	@$(call digest,$@,$(PCE_FLOORPLAN_INPUTS) $(PCE_PLACE_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/1_2_yosys.v $(PCE_BUILD)/cell_area.txt,$(PCE_OUTLINE))
+
+$(PCE_TRIM_BUILD)/place.done: $(PCE_TRIM_BUILD)/stamps/place.sha
+	mkdir -p $(PCE_TRIM_BUILD)/floorplan $(PCE_TRIM_BUILD)/$(PCE_RESULTS)
+	cp $(PCE_BUILD)/$(PCE_RESULTS)/1_synth.odb $(PCE_BUILD)/$(PCE_RESULTS)/1_synth.sdc $(PCE_BUILD)/$(PCE_RESULTS)/1_2_yosys.v \
+	  $(PCE_TRIM_BUILD)/$(PCE_RESULTS)/
+	cp $(PCE_BUILD)/synchronizers.txt $(PCE_TRIM_BUILD)/
+	python3 $(PCE_ROOT)/floorplan/outline.py $(PCE_OUTLINE_ARGS) --trim --tcl $(PCE_TRIM_BUILD)/floorplan/geometry.tcl \
+	  --make $(PCE_TRIM_BUILD)/floorplan/outline.mk --json $(PCE_TRIM_BUILD)/floorplan/geometry.json
+	$(call orfs,$(PCE_TRIM_BUILD),do-floorplan do-place)
+	touch $@
+
+# Checks of the placed design
+PCE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+.PHONY: ci-flow-checks check-floorplan check-floorplan-trim
+ci-flow-checks:
+	PCE_DATABASE=$(PCE_BUILD)/$(PCE_RESULTS)/3_3_place_gp.odb PCE_SDC=$(PCE_ROOT)/constraints/pce_func.sdc \
+	  PCE_LIBS="$(PCE_SLOW_LIBS)" openroad -exit -no_init -no_splash -threads $(PCE_CORES) $(PCE_ROOT)/scripts/ci_flow_checks.tcl
+
+check-floorplan:
+	python3 $(PCE_ROOT)/scripts/check_floorplan.py $(PCE_BUILD)
+
+check-floorplan-trim:
+	python3 $(PCE_ROOT)/scripts/check_floorplan.py $(PCE_TRIM_BUILD) --revision trim --cell-area $(PCE_BUILD)/cell_area.txt
+
+# Timing report and pictures of the placed design
+PCE_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+.PHONY: place-report place-report-trim
+place-report:
+	$(call place_report,$(PCE_BUILD),place-base)
+
+place-report-trim:
+	$(call place_report,$(PCE_TRIM_BUILD),place-trim)
+
+place_report = PCE_DATABASE=$(1)/$(PCE_RESULTS)/3_place.odb PCE_PLACE_SDC=$(1)/$(PCE_RESULTS)/3_place.sdc \
+  PCE_SLOW_LIBS="$(PCE_SLOW_LIBS)" PCE_FAST_LIBS="$(PCE_FAST_LIBS)" \
+  openroad -exit -no_init -no_splash -threads $(PCE_CORES) -log $(1)/$(2)-timing.log $(PCE_ROOT)/flow/place_report.tcl && \
+  PCE_DATABASE=$(1)/$(PCE_RESULTS)/3_place.odb PCE_IMAGE_PREFIX=$(1)/$(2) QT_QPA_PLATFORM=offscreen \
+  openroad -exit -no_init -no_splash $(PCE_ROOT)/flow/place_images.tcl > $(1)/$(2)-images.log 2>&1
+
+# Count cells by module in a hierarchical synthesis of its own
+.PHONY: synth-units
+synth-units:
+	mkdir -p $(PCE_BUILD)
+	PCE_LIBS="$(PCE_TYP_LIBS)" PCE_RTL_FILES="$(PCE_RTL_FILES)" PCE_UNITS_REPORT=$(PCE_BUILD)/units_stat.txt \
+	  yosys -q -l $(PCE_BUILD)/synth_units.log -c $(PCE_ROOT)/flow/synth_units.tcl
