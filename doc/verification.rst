@@ -1,0 +1,227 @@
+Verification
+============
+
+The engine is verified at its top level by one self-checking testbench,
+``tb/pce_tb.sv`` (module ``pce_tb``). It instantiates ``pce`` as ``dut`` with
+its default parameters and reaches it through its ports alone. The bench was
+written from the interface specification, and its expected results come either
+from the reference model (``model/pce_model.py``) through generated vector
+cases, or from rules of the specification checked directly.
+
+``clk_core`` takes its period from ``+period_ns`` (8.695 ns), and ``clk_csr``
+runs at 20 ns. Both resets are asserted at time zero. ``rst_core_n`` is
+released on a falling edge of ``clk_core`` and ``rst_csr_n`` in the high phase
+of ``clk_csr``, so that a request raised on the next falling edge meets the
+first register cycle. A run is selected with ``+test=NAME``.
+
+Running the bench
+-----------------
+
+``scripts/run_bench.sh`` builds the bench with Verilator (``--binary
+--timing``, ``-DFUNCTIONAL`` for the SRAM models) against the file list of
+``design.json``, the kit's SRAM models and ``tb/models/sg13g2_slgcp_1.sv``.
+It then makes every run, or the runs you name::
+
+   scripts/run_bench.sh
+   scripts/run_bench.sh workload core_reset
+
+The build and one log per run are placed in ``build/bench/``. Each line of the
+summary gives the run, PASS or FAIL, its time and its count of checks, and a
+failure is followed by its first error lines. A run passes only when its last
+line is ``BENCH PASS``. You can set ``RTL_FILES`` to build against another file
+list, and add ``+error_limit=N`` by hand to see more than the first ten errors.
+
+Every run counts its checks, reports its progress, and stops with ``BENCH
+FAIL`` and a reason at the tenth error, at a register access that is not
+acknowledged within 400 ``clk_csr`` cycles, or at its watchdog (1 to 4 ms of
+simulated time, or longer for a long vector case). A run that checked nothing
+fails.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 14
+
+   * - run
+     - what it checks
+     - finding
+   * - ``workload``
+     - Sustained points at full rate against the model. Prints the throughput
+       and result latency figures and fails when the latency differs between
+       points or exceeds 17 cycles.
+     - R6
+   * - ``idle_start``
+     - A point started from idle and a point queued in the cycle after a point
+       ends, against the model.
+     - R1
+   * - ``sweep``
+     - A segmented sweep that revisits points after other points moved the
+       accumulators, against the model and the state read back.
+     - R3
+   * - ``partial``
+     - Partial beats, dropped points and realignment, against the model.
+     - R4
+   * - ``sparse``
+     - Sparse valid patterns, against the model, with the same result latency
+       for every point.
+     - R6
+   * - ``stall``
+     - ``east_ready`` low in and between records, so that both record buffers
+       fill and arming waits, against the model.
+     -
+   * - ``gain``
+     - Tracking at the nominal IF with zero-mean error, against the model and
+       the v read back from state.
+     - R2, R5
+   * - ``crest``
+     - NCO phases near the crest of the table, against the model.
+     - R8
+   * - ``registers``
+     - Every register's reset value, read and write, and every ``csr_error``
+       rule. Counters, alignment and point status. Table and state access while
+       enabled, right after a disable, and in the first register cycle after
+       a core reset while the state clear runs.
+     - R7
+   * - ``core_reset``
+     - ``rst_core_n`` alone in mid-traffic, a register read cut by a core
+       reset, and an access in the first register cycle after the reset.
+     - R9
+   * - ``csr_reset``
+     - ``rst_csr_n`` alone in mid-traffic, during each step of a read and a
+       write, and an access in the first register cycle after the reset.
+     -
+
+Vector cases
+------------
+
+The model writes one folder ``tests/cases/NAME/`` for each vector run, with
+plain hex text files (one word a line, an optional comment on the first line
+only). The bench reads them itself and fails when a file is missing or empty,
+when a line does not have exactly the stated number of hex digits, when a
+reserved bit is set, when a cycle count disagrees, or when a list lacks its end
+mark. Only ``readback.hex`` may be absent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 60
+
+   * - file
+     - digits
+     - content
+   * - ``setup.hex``
+     - 12
+     - register writes, address[47:32] and data[31:0], ending with
+       ``FFFF00000000``
+   * - ``stream.hex``
+     - 19
+     - line 0 the cycle count N, then one line per stream cycle: [73] marks the
+       beat that holds a point's last sample, [71] ``seq_point_start``,
+       [70:62] ``seq_freq_index``, [61] ``east_ready``, [60] ``west_frame``,
+       [59:56] ``west_valid``, [55:0] ``west_sample``
+   * - ``expect.hex``
+     - 18
+     - line 0 N again, then one line per cycle: [70] ``seq_ready``, [69:66]
+       ``seq_locked``, [65] ``east_valid``, [64] ``east_last``, [63:0]
+       ``east_data``
+   * - ``readback.hex``
+     - 12
+     - addresses and expected data, ending with ``FFFF00000000``
+
+After both resets the bench waits until ``STATUS.STATE_BUSY`` reads 0, then
+applies every setup write and requires each to be acknowledged without
+``csr_error``. Stream cycle 0 begins 16 core cycles after the acknowledge of
+the last write has fallen. Line c of the stream is driven on the falling edge
+before stream edge c, and line c of the expected outputs is compared on the
+falling edge after it. ``seq_ready``, ``seq_locked`` and ``east_valid`` are
+compared in every cycle, and ``east_last`` and ``east_data`` whenever
+``east_valid`` is expected high. After the stream the inputs are held idle
+with ``east_ready`` high, ``CONTROL`` is written to 0, the bench waits for
+``STATE_BUSY`` to clear, and every address in ``readback.hex`` is read and
+compared.
+
+The k-th marked beat is paired with the k-th record. The result latency of a
+point is the stream edge of its record's last transfer less the edge of its
+marked beat. It is compared between all points whose record met
+``east_ready`` high from the marked beat to the last transfer, in every vector
+run. The ``workload`` run also prints two figures:
+
+- ``FIGURE samples_per_cycle``, 8 times the sum of the dwell fields of records
+  2 to N, over the edges from the last transfer of record 1 to that of
+  record N;
+- ``FIGURE result_latency_cycles``, the common latency.
+
+Checks in every run
+-------------------
+
+These rules of the specification are checked on every edge of every run, with
+or without vectors:
+
+- ``seq_ready`` is low after each accept edge, and both ``seq_ready`` and
+  ``east_valid`` are low while ``rst_core_n`` is low.
+- A stalled beat holds ``east_valid``, ``east_last`` and ``east_data`` until it
+  transfers, and ``east_last`` comes on the ninth beat of every record.
+- The header of every record carries a point number above that of the record
+  before it, the frequency index and ``DWELL`` that its point had at its
+  accept edge, and zero reserved fields.
+- ``csr_ack`` is low while ``rst_csr_n`` is low, rises only after ``csr_req``,
+  falls only after ``csr_req`` has fallen, and ``csr_rdata`` and ``csr_error``
+  hold while it is high. A refused access reads zero.
+
+Directed runs
+-------------
+
+The directed runs have no vectors. Where they need traffic they load the NCO
+table, set a dwell of 16 frames, and drive full beats with a frame mark on
+every beat 0 and a quarter-rate tone below full scale on each receiver. The
+sequencer holds ``seq_point_start`` high, so a point is queued whenever
+``seq_ready`` allows it. With this traffic the bench also checks that no
+header has a clip flag, and that consecutive records end exactly 2 x
+``DWELL`` cycles apart, which holds only if the result latency is the same for
+every point.
+
+``registers`` starts by reading ``STATUS`` in the first access after reset,
+which must show only ``STATE_BUSY``, and checks that the clear takes 512 to
+1,200 cycles. It writes two patterns and then the reset value to every
+configuration register and reads them back, which also finds aliased
+addresses. It writes and reads back all 256 table words and 88 state words
+spread over the four ports and the index bits. Refusals are checked for 19
+unmapped addresses, read and write, for writes to ``ID`` and ``STATUS``, for
+``DWELL`` values that are odd (17, 19, 33, 65,535 and 1) or out of range, and
+for ``RESULT_SHIFT`` above 16. With ``ENABLE`` set it checks that table and
+state accesses are refused. It then checks the aligned bit against frame
+marks, partial beats, a misplaced mark and ``RESYNC``, the counters and their
+clear by a write, and that both counters stop at 0xFFFF. A point with a dwell
+of 1,000 frames shows as queued while no beats arrive and as running once they
+do, and a disable drops it without a record. Four times a disable is followed
+at once by a state write to the word that the running points write back: an
+accepted write must read back unchanged, and a refused one must not appear.
+Last, a state write in the first register cycle after a core reset must be
+refused, ``STATUS`` must show the clear, table contents must survive, and once
+the clear ends every state word written earlier must read zero.
+
+``core_reset`` asserts ``rst_core_n`` in the middle of a record, with partial
+beats and a ``DWELL`` write during the reset. The write must not be
+acknowledged before the release and must then take effect once, so that
+``DWELL`` reads the written value and not its reset value. ``PARTIAL_BEATS``
+and ``CONTROL`` must read zero. ``ENABLE`` is set during the clear, and
+``seq_ready`` must stay low for at least 512 cycles after the release. The
+records that follow must number from 0. The run then makes 30 reads of
+``LOCK_THRESHOLD``, each with a 60 ns core reset that starts 2 to 118 ns after
+``csr_req`` rises, in steps of 4 ns. Each read must complete without error and
+return either the written value or, if the core had not yet taken it, the
+reset value. At least one read must return the written value with its
+acknowledge arriving after the reset began, which is the case of a reset 0 to
+40 ns after the core acknowledged. Last, a read and then a write are made in
+the first register cycle after a core reset.
+
+``csr_reset`` asserts ``rst_csr_n`` for 2 us during a read, with the requester
+dropping its request as a register-domain device would. At least four records
+and four accepted points must pass during the reset. Twelve short resets then
+cut reads at steps of 10 ns through the handshake, and eight cut writes at
+steps of 15 ns. After each reset the first register cycle carries a read of
+``ID``, which must not return the data of the access that was cut, and a
+written register must hold either its old or its new value. A request held
+high through a reset must see ``csr_ack`` low until the release and then
+complete. The engine must keep sending records throughout.
