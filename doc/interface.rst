@@ -223,24 +223,26 @@ A queued point is *armed* at the first frame issue edge x that satisfies all
 of these:
 
 - x >= t_a + 12;
-- no point is running, or the running point issues its last frame at x;
+- no point is running, or the running point issues its second-to-last frame
+  at x;
 - one of the two record buffers is free to reserve for it.
 
-It starts with the frame of the next frame issue, which is its frame 0, and
-runs for ``DWELL`` frame issues. Back-to-back points therefore lose no frame.
+It starts with the frame of the second frame issue after x, which is its
+frame 0, and runs for ``DWELL`` frame issues. Back-to-back points therefore lose no frame.
 At ``LANES = 4`` a frame takes two cycles at full rate, so the shortest dwell
 of 16 frames (32 cycles) leaves room to queue the next point once ``seq_ready``
 rises.
 
 The write-back of a point is pending after its last frame issue edge and
-after edges up to T + 7, where T is the edge that sampled its last sample
-(receiver 7 of its last frame). The write happens at edge T + 8, so the
-earliest accept edge after a point is T + 9.
+after edges up to T + 8, where T is the edge that sampled its last sample
+(receiver 7 of its last frame). The write happens at edge T + 9, so the
+earliest accept edge after a point is T + 10.
 
 A point is *dropped* when alignment is lost or ``ENABLE`` is cleared before its
 last sample is sampled. A dropped point sends no record and writes no state,
 its record buffer is freed and its pending write-back ends. An armed point
-that has not started yet stays armed and starts at the next frame issue.
+that has not started yet stays armed and still starts at the second frame
+issue after its arming edge, whenever that comes.
 
 The point number counts accepted points from 0 after a core reset, modulo
 2^16, so a dropped point leaves a gap in the numbers of the records.
@@ -306,7 +308,7 @@ IF (a quarter of the per-receiver sample rate).
   g = RNE(e_n, ``KP``) is added to the port's phase accumulator.
 
 Lock: a port counts consecutive frames n >= 2 with |e_n| < ``LOCK_THRESHOLD``,
-up to 8, at edge E + 7 like v. It is locked while the count is 8, and a frame
+up to 8, at edge E + 7. It is locked while the count is 8, and a frame
 at or over the threshold sets the count to 0. Like v, each port keeps a count
 for the current and the next point. The next point's count is set at its
 arming edge, to 8 if its stored lock flag is set and to 0 otherwise.
@@ -322,17 +324,17 @@ drift term is t_p = RNE(h_p x d, 12) modulo 2^32, with d taken as a signed
 
 - At a frame issue edge the frame takes phase phi_p, and phi_p advances by
   f_p + v_p + t_p.
-- At frame 0 of a point the frame takes phase 0 at every port, phi_p becomes
-  f_p + v_p with the new point's values, and the new point's t_p is added at
-  the next edge.
+- At frame 0 of a point the frame takes phase 0 at every port, and phi_p
+  becomes f_p + v_p + t_p with the new point's values.
 - The proportional term g of a reference sample sampled at edge E is added
   to phi_p at edge E + 8, in the same addition as any frame advance there.
-  A term of an earlier point is not added once the next point is armed.
+  A term of an earlier point is not added once the next point has started.
 
 A frame advance at edge x uses v and t as held after edge x - 1. v changes at
-edge E + 7 for a reference sample sampled at edge E, and t_p after edge y
-follows d as held after edge y - 2. From its arming edge on, the next point's
-v is the one that frame advances and the drift term use. Each port keeps v for
+edge E + 8 for a reference sample sampled at edge E, and t_p after edge y
+follows d as held after edge y - 3. From its arming edge on, the next point's
+v is the one that frame advances and the drift term use, which is why a point
+starts two frame issues after its arming edge. Each port keeps v for
 the running and for the next point, so the last frames of a point still update
 their own v while the next point runs.
 
@@ -347,7 +349,7 @@ State memories
 
 Each port keeps a 64-bit state word for each of the 512 frequency indices:
 {v in bits 63:32, P[37:7] in bits 31:1, lock flag in bit 0}. All zero means no
-stored lock. At edge T + 8 of a point (T as above), every port writes the
+stored lock. At edge T + 9 of a point (T as above), every port writes the
 point's final v, P and lock flag to the word of the point's index.
 
 After a core reset the engine writes zeros to all 512 words of every state
