@@ -19,11 +19,13 @@ MASK64 = (1 << 64) - 1
 LO_LEAD_BEATS = 4
 ARMING_DELAY = 12
 STATE_READ_DELAY = 1
-FREQUENCY_DELAY = 7
+LOCK_DELAY = 7
+FREQUENCY_DELAY = 8
 PHASE_DELAY = 8
-DRIFT_DELAY = 2
+DRIFT_DELAY = 3
 HEADER_DELAY = 7
-WRITE_BACK_DELAY = 8
+WRITE_BACK_DELAY = 9
+START_FRAME_ISSUES = 2
 LOCK_FRAMES = 8
 
 TABLE_AMPLITUDE = (1 << 15) - 1
@@ -234,6 +236,7 @@ class Point:
         self.loops = None
         self.status = "queued"
         self.arm_edge = None
+        self.frame_issues_after_arm = 0
         self.start_edge = None
         self.frames_issued = 0
         self.last_frame_edge = None
@@ -309,6 +312,7 @@ class Engine:
         self.awaiting = []
         self.previous_point = None
         self.current = None
+        self.started = None
         self.write_back_pending = []
         self.points = []
 
@@ -316,8 +320,7 @@ class Engine:
         self.events = defaultdict(list)
         self.phase = [0] * PORTS
         self.drift = [0] * PORTS
-        self.drift_history = deque([0, 0], maxlen=DRIFT_DELAY)
-        self.drift_add_edge = None
+        self.drift_history = deque([0] * DRIFT_DELAY, maxlen=DRIFT_DELAY)
 
         # Records
         self.records = deque()
@@ -537,10 +540,14 @@ class Engine:
         kind = "idle"
         point = None
         frame = None
-        if self.armed is not None:
-            point = self.armed
+        armed = self.armed
+        if armed is not None:
+            armed.frame_issues_after_arm += 1
+        if armed is not None and armed.frame_issues_after_arm == START_FRAME_ISSUES:
+            point = armed
             self.armed = None
             self.running = point
+            self.started = point
             point.status = "running"
             point.start_edge = edge
             point.frames_issued = 1
@@ -566,10 +573,12 @@ class Engine:
         self.frame_issues[frame_key] = (point, frame, phases)
         self.issued[target] = IssuedBeat(point, frame, 0, phases)
 
-        # Arm the queued point
+        # Arm the queued point when the running one has one frame left
         queued = self.queued
-        if queued is not None and edge >= queued.accept_edge + ARMING_DELAY:
-            if self.running is None and free_buffers > 0:
+        if queued is not None and self.armed is None and edge >= queued.accept_edge + ARMING_DELAY:
+            running = self.running
+            one_left = running is not None and running.frames_issued == running.dwell - 1
+            if (running is None or one_left) and free_buffers > 0:
                 self.arm(queued, edge)
         return kind
 
@@ -578,6 +587,7 @@ class Engine:
         self.armed = point
         point.status = "armed"
         point.arm_edge = edge
+        point.frame_issues_after_arm = 0
         self.reserved += 1
 
         # Take v and lock from the live state on a repeated index
@@ -623,7 +633,8 @@ class Engine:
                     normalized, frequency_step, phase_step, lock_count = result
                     point.errors[port].append(normalized)
                     loop = point.loops[port]
-                    self.events[sample_edge + FREQUENCY_DELAY].append(("frequency", loop, frequency_step, lock_count))
+                    self.events[sample_edge + LOCK_DELAY].append(("lock", loop, lock_count))
+                    self.events[sample_edge + FREQUENCY_DELAY].append(("frequency", loop, frequency_step))
                     self.events[sample_edge + PHASE_DELAY].append(("phase", point, port, phase_step))
 
         # Close the point on its last sample
@@ -648,6 +659,7 @@ class Engine:
         valid_before = self.east_valid
         free_buffers = RECORD_BUFFERS - self.reserved
         current_before = self.current
+        started_before = self.started
         phase_before = list(self.phase)
         drift_before = list(self.drift)
         if current_before is not None:
@@ -675,12 +687,13 @@ class Engine:
         # Apply tracker results due at this edge
         phase_terms = [0] * PORTS
         for event in self.events.pop(edge, []):
-            if event[0] == "frequency":
+            if event[0] == "lock":
+                event[1].lock_count = event[2]
+            elif event[0] == "frequency":
                 loop = event[1]
                 loop.v = (loop.v + event[2]) & MASK32
-                loop.lock_count = event[3]
             elif event[0] == "phase":
-                if event[1] is current_before:
+                if event[1] is started_before:
                     phase_terms[event[2]] += event[3]
             else:
                 point = event[1]
@@ -692,18 +705,14 @@ class Engine:
 
         # Update the phase accumulators
         if frame_issue == "start":
-            point = self.current
+            assert current_before is self.started
             for port in range(PORTS):
-                self.phase[port] = (point.frequency[port] + point.loops[port].v) & MASK32
-            self.drift_add_edge = edge + 1
+                self.phase[port] = (frequency_before[port] + v_before[port] + drift_before[port]) & MASK32
         elif current_before is not None:
             for port in range(PORTS):
                 increment = phase_terms[port]
                 if frame_issue is not None:
                     increment += frequency_before[port] + v_before[port] + drift_before[port]
-                if self.drift_add_edge == edge:
-                    assert frame_issue is None
-                    increment += drift_before[port]
                 self.phase[port] = (phase_before[port] + increment) & MASK32
 
         # Follow the drift source
