@@ -223,8 +223,8 @@ A queued point is *armed* at the first frame issue edge x that satisfies all
 of these:
 
 - x >= t_a + 12;
-- no point is running, or the running point issues its second-to-last frame
-  at x;
+- no other point is armed, and no point is running or the running point
+  issues its second-to-last frame at x;
 - one of the two record buffers is free to reserve for it.
 
 It starts with the frame of the second frame issue after x, which is its

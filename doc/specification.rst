@@ -104,21 +104,24 @@ the path from the pins to the accumulator.
      - normalized error e_n
      -
    * - E + 7
-     - v and proportional term g
-     - source port's v is d
-   * - E + 8
-     - phi_p += g
-     - h_p x d, first stage
-   * - E + 9
+     - lock count, the two gain shifts with their rounding
      -
-     - t_p, used by the next frame advance
+   * - E + 8
+     - v, and phi_p += g
+     - source port's v is d
+   * - E + 9, E + 10
+     -
+     - h_p x d, two stages
+   * - E + 11
+     -
+     - t_p rounded, used by the next frame advance
 
 The own port's correction reaches its accumulator at edge E + 8, the eighth
 edge after the sample, against the specification's 12. The drift term is
-ready at E + 9 and enters at the next frame advance, which at full rate is at
-most two edges later. The frame advance phi += f + v + t + g is the one-cycle
-recurrence. An assertion in the RTL holds the 12-cycle deadline, and the
-reference model is cycle-exact on these edges.
+ready at E + 11 and enters at the next frame advance. The frame advance
+phi += f + v + t + g is the one-cycle recurrence, with f + v kept as one
+register per point. An assertion in the RTL holds the 12-cycle deadline, and
+the reference model is cycle-exact on these edges.
 
 The NCO issues the LO of a beat at the edge after the beat four beats earlier
 was sampled: the table SRAM reads at that edge, its data is registered at the

@@ -33,9 +33,11 @@ list, and add ``+error_limit=N`` by hand to see more than the first ten errors.
 
 Every run counts its checks, reports its progress, and stops with ``BENCH
 FAIL`` and a reason at the tenth error, at a register access that is not
-acknowledged within 400 ``clk_csr`` cycles, or at its watchdog (1 to 4 ms of
-simulated time, or longer for a long vector case). A run that checked nothing
-fails.
+acknowledged within 400 ``clk_csr`` cycles, or at its watchdog. The watchdog
+allows 2 ms of simulated time for ``core_reset`` and ``csr_reset`` and 4 ms for
+``registers``. A vector run gets 100 us, plus 1 us for each setup write and
+readback, plus two core periods for each stream cycle. A run that checked
+nothing fails.
 
 Runs
 ----
@@ -48,46 +50,54 @@ Runs
      - what it checks
      - finding
    * - ``workload``
-     - Sustained points at full rate against the model. Prints the throughput
-       and result latency figures and fails when the latency differs between
+     - Twenty back-to-back points at full rate, queued as soon as
+       ``seq_ready`` allows, against the model. Prints the throughput and
+       result latency figures and fails when the latency differs between
        points or exceeds 17 cycles.
-     - R6
+     - R6, S4
    * - ``idle_start``
-     - A point started from idle and a point queued in the cycle after a point
-       ends, against the model.
+     - A point requested before any beat arrives, a start from idle, requests
+       in the first cycle after a point ends at both frame phases, and a
+       request held from a point's last frame, against the model.
      - R1
    * - ``sweep``
-     - A segmented sweep that revisits points after other points moved the
-       accumulators, against the model and the state read back.
-     - R3
+     - A segmented sweep that revisits indices after other points moved the
+       accumulators, with a locked state for one index written in setup,
+       against the model and the state read back.
+     - R3, S2, S3, S4
    * - ``partial``
-     - Partial beats, dropped points and realignment, against the model.
-     - R4
+     - A partial beat inside a running point, a burst of partial beats while
+       frame marks are sparse, and a misplaced mark, against the model and the
+       counters read back.
+     - R4, S1
    * - ``sparse``
-     - Sparse valid patterns, against the model, with the same result latency
-       for every point.
+     - Random empty beats and gaps, against the model, with the same result
+       latency for every point.
      - R6
    * - ``stall``
-     - ``east_ready`` low in and between records, so that both record buffers
-       fill and arming waits, against the model.
-     -
+     - ``east_ready`` low for 200 cycles after the second record and then on
+       every other beat, with held requests, against the model.
+     - S5
    * - ``gain``
-     - Tracking at the nominal IF with zero-mean error, against the model and
+     - Reference levels from 40 dB below full scale to overdriven, two ports
+       at the nominal IF with noise-free test receivers, against the model and
        the v read back from state.
      - R2, R5
    * - ``crest``
-     - NCO phases near the crest of the table, against the model.
+     - Table words 1 and 254 built at an amplitude of 2^15, and LO phases that
+       step across them, so the interpolator saturates, against the model.
      - R8
    * - ``registers``
      - Every register's reset value, read and write, and every ``csr_error``
        rule. Counters, alignment and point status. Table and state access while
        enabled, right after a disable, and in the first register cycle after
        a core reset while the state clear runs.
-     - R7
+     - R7, S6
    * - ``core_reset``
      - ``rst_core_n`` alone in mid-traffic, a register read cut by a core
        reset, and an access in the first register cycle after the reset.
-     - R9
+       Beats are discarded after the reset until a frame mark.
+     - R9, S1
    * - ``csr_reset``
      - ``rst_csr_n`` alone in mid-traffic, during each step of a read and a
        write, and an access in the first register cycle after the reset.
@@ -159,7 +169,8 @@ These rules of the specification are checked on every edge of every run, with
 or without vectors:
 
 - ``seq_ready`` is low after each accept edge, and both ``seq_ready`` and
-  ``east_valid`` are low while ``rst_core_n`` is low.
+  ``east_valid`` are low while ``rst_core_n`` is low. ``seq_locked`` is low
+  until the first point after a core reset is accepted.
 - A stalled beat holds ``east_valid``, ``east_last`` and ``east_data`` until it
   transfers, and ``east_last`` comes on the ninth beat of every record.
 - The header of every record carries a point number above that of the record
@@ -201,13 +212,17 @@ Last, a state write in the first register cycle after a core reset must be
 refused, ``STATUS`` must show the clear, table contents must survive, and once
 the clear ends every state word written earlier must read zero.
 
-``core_reset`` asserts ``rst_core_n`` in the middle of a record, with partial
+``core_reset`` runs its traffic with ``RESULT_SHIFT`` at 7. It asserts
+``rst_core_n`` 3.3 ns after ``east_valid`` rises, in the middle of a record,
+with partial
 beats and a ``DWELL`` write during the reset. The write must not be
 acknowledged before the release and must then take effect once, so that
 ``DWELL`` reads the written value and not its reset value. ``PARTIAL_BEATS``
 and ``CONTROL`` must read zero. ``ENABLE`` is set during the clear, and
-``seq_ready`` must stay low for at least 512 cycles after the release. The
-records that follow must number from 0. The run then makes 30 reads of
+``seq_ready`` must stay low for at least 512 cycles after the release. Frame
+marks are withheld at first, so the point then accepted must stay queued,
+with ``STATUS`` showing neither alignment nor a running point, and send no
+record. Once the marks return, the records that follow must number from 0. The run then makes 30 reads of
 ``LOCK_THRESHOLD``, each with a 60 ns core reset that starts 2 to 118 ns after
 ``csr_req`` rises, in steps of 4 ns. Each read must complete without error and
 return either the written value or, if the core had not yet taken it, the
@@ -224,4 +239,7 @@ steps of 15 ns. After each reset the first register cycle carries a read of
 ``ID``, which must not return the data of the access that was cut, and a
 written register must hold either its old or its new value. A request held
 high through a reset must see ``csr_ack`` low until the release and then
-complete. The engine must keep sending records throughout.
+complete. The engine must keep sending records throughout. At the end, a
+full-scale square wave (8191 and -8192) on receiver 3 must set clip flag 11
+and no other in every record whose point lies wholly inside it, and the flag
+must clear again once the wave is gone.
