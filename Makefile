@@ -19,7 +19,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 bench:
-	bash scripts/run_bench.sh all
+	bash scripts/run_bench.sh
 
 lint:
 	bash scripts/run_lint.sh

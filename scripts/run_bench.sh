@@ -37,7 +37,7 @@ done
 mkdir -p "$build"
 echo "building the testbench in $build/obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    --top-module pce_tb --timescale 1ns/1ps -DFUNCTIONAL -j 4 \
+    --top-module pce_tb --timescale 1ns/1ps -DFUNCTIONAL -j 4 -CFLAGS -O1 \
     --Mdir "$build/obj" $models $rtl tb/pce_tb.sv > "$build/build.log" 2>&1 || {
     tail -30 "$build/build.log"
     echo "run_bench: build failed, see $build/build.log" >&2
@@ -52,7 +52,7 @@ for run in $runs; do
     start=$(date +%s.%N)
     status=0
     timeout 120 "$build/obj/Vpce_tb" +test="$run" +period_ns=$period_ns > "$log" 2>&1 || status=$?
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    seconds=$(python3 -c "print($(date +%s.%N) - $start)")
 
     # the last bench line, past the simulator's own report
     last=$(grep -v '^- ' "$log" | tail -1)
@@ -65,5 +65,5 @@ for run in $runs; do
     fi
     grep -E '^FIGURE' "$log" | sed 's/^/    /' || true
 done
-printf 'total %.2f s, %d failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failed"
+printf 'total %.2f s, %d failed\n' "$(python3 -c "print($(date +%s.%N) - $total_start)")" "$failed"
 [ $failed -eq 0 ]

@@ -1290,6 +1290,7 @@ module pce_tb;
     expect_true(seq_ready === 1'b0, "seq_ready high after a core reset");
 
     // enable during the clear, seq_ready waits for it
+    frame_marks_on = 1'b0;
     write_register(ADDR_DWELL, 32'd16);
     write_register(ADDR_CONTROL, 32'h1);
     while (seq_ready !== 1'b1) begin
@@ -1301,7 +1302,13 @@ module pce_tb;
     ready_cycle = core_cycle;
     expect_true(ready_cycle - core_release_cycle >= CLEAR_CYCLES_MIN,
                 $sformatf("seq_ready rose %0d cycles after a core reset, before the state clear", ready_cycle - core_release_cycle));
+
+    // beats without a frame mark are discarded after the reset
     records_before = records_done;
+    wait_core_cycles(300);
+    check_register(ADDR_STATUS, STATUS_QUEUED);
+    expect_true(records_done == records_before, "a record was sent before a frame mark after a core reset");
+    frame_marks_on = 1'b1;
     spacing_check_on = 1'b1;
     wait_records(4, 2000);
     expect_true(last_point_number == 3, $sformatf("fourth record after core reset has point number %0d", last_point_number));
