@@ -29,6 +29,7 @@ signoff-ci:
 	$(SIGNOFF) run signoff/pce.toml --only lock,design,bench,mutants
 
 include flow/flow.mk
+include tests/checks.mk
 
 clean:
 	rm -rf build/bench build/lint
