@@ -81,6 +81,8 @@ module pce #(
   logic         beat_second;
   logic         last_sample;
   logic         stage1_valid;
+  logic [1:0]   stage1_position;
+  logic         stage1_first;
   logic         stage2_valid;
   logic [1:0]   stage2_position;
   logic         stage2_first;
@@ -100,11 +102,11 @@ module pce #(
   logic         issue_second;
   logic         issue_last;
   logic         frame0_pending;
-  logic         active_bank;
   logic         arm;
   logic         same_index;
   logic [127:0] frequency;
   logic         reserve_buffer;
+  logic         record_dumped;
   logic [15:0]  reserve_number;
   logic [8:0]   reserve_index;
   logic [15:0]  reserve_dwell;
@@ -127,16 +129,19 @@ module pce #(
   logic [3:0]   lock_buffer;
   logic [3:0]   lock_value;
   logic [31:0]  drift;
+  logic [31:0]  proportional_below;
+  logic [31:0]  integral_below;
+  logic [31:0]  lock_threshold_negative;
   logic [3:0]   reference_mixed;
   logic [3:0]   correction_valid;
   logic [3:0]   detector_valid;
   logic [3:0]   detector_pending;
+  logic [3:0]   detector_second;
   logic signed [18:0] detector_a_a [4];
   logic signed [18:0] detector_a_b [4];
   logic signed [18:0] detector_b_a [4];
   logic signed [18:0] detector_b_b [4];
-  logic signed [37:0] detector_product_a [2];
-  logic signed [37:0] detector_product_b [2];
+  logic [37:0]  detector_result [2];
 
   logic signed [29:0] product_i [LANES];
   logic signed [29:0] product_q [LANES];
@@ -233,6 +238,8 @@ module pce #(
     .beat_second         (beat_second),
     .last_sample         (last_sample),
     .stage1_valid        (stage1_valid),
+    .stage1_position     (stage1_position),
+    .stage1_first        (stage1_first),
     .stage2_valid        (stage2_valid),
     .stage2_position     (stage2_position),
     .stage2_first        (stage2_first),
@@ -273,7 +280,6 @@ module pce #(
     .issue_second        (issue_second),
     .issue_last          (issue_last),
     .frame0_pending      (frame0_pending),
-    .active_bank         (active_bank),
     .arm                 (arm),
     .same_index          (same_index),
     .frequency           (frequency),
@@ -281,6 +287,7 @@ module pce #(
     .reserve_number      (reserve_number),
     .reserve_index       (reserve_index),
     .reserve_dwell       (reserve_dwell),
+    .record_dumped       (record_dumped),
     .record_ready        (record_ready),
     .record_ready_buffer (record_ready_buffer),
     .memory_enable       (memory_enable),
@@ -300,8 +307,10 @@ module pce #(
     logic [31:0] read_phase;
     logic [1:0]  ahead_port;
     logic [1:0]  later_port;
-    logic [15:0] cosine;
-    logic [15:0] negative_sine;
+    logic [15:0] operand_i;
+    logic [15:0] operand_q;
+    logic        negate_i;
+    logic        negate_q;
     logic [13:0] lane_sample;
 
     // Read the table for the beat that the next edge may issue. Beat 0 of
@@ -342,8 +351,10 @@ module pce #(
       .table_write_data (table_write_data),
       .table_read_data  (lane_table_read_data[lane]),
       .busy             (busy),
-      .cosine           (cosine),
-      .negative_sine    (negative_sine)
+      .operand_i        (operand_i),
+      .operand_q        (operand_q),
+      .negate_i         (negate_i),
+      .negate_q         (negate_q)
     );
 
     assign lane_sample = sample[14*lane +: 14];
@@ -353,8 +364,10 @@ module pce #(
       .rst_n         (core_reset_n),
       .enable        (mix),
       .sample        (lane_sample),
-      .cosine        (cosine),
-      .negative_sine (negative_sine),
+      .operand_i     (operand_i),
+      .operand_q     (operand_q),
+      .negate_i      (negate_i),
+      .negate_q      (negate_q),
       .product_i     (product_i[lane]),
       .product_q     (product_q[lane])
     );
@@ -385,12 +398,28 @@ module pce #(
 
     logic signed [47:0] sum_i;
     logic signed [47:0] sum_q;
+    logic               add;
+    logic               first;
+
+    // Give each integrator its own copy of the sample tag, so that the
+    // restart select does not fan out from one register to all sums. The
+    // keep attribute stops synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        add <= 1'b0;
+        first <= 1'b0;
+      end else begin
+        add <= stage1_valid && stage1_position == 2'(BANK);
+        first <= stage1_first;
+      end
+    end
 
     pce_integrator u_integrator (
       .clk       (gen_bank[BANK].gated_clk),
       .rst_n     (core_reset_n),
-      .add       (stage2_valid && stage2_position == 2'(BANK)),
-      .first     (stage2_first),
+      .add       (add),
+      .first     (first),
       .product_i (product_i[LANE]),
       .product_q (product_q[LANE]),
       .sum_i     (sum_i),
@@ -402,8 +431,28 @@ module pce #(
     assign dump_sum[96*receiver +: 96] = {sum_i, sum_q};
   end
 
-  // common drift from the source port
-  assign drift = active_frequency_error[drift_source];
+  // Sample the common drift d from the source port, so that the drift
+  // products start from a register.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      drift <= '0;
+    end else begin
+      drift <= active_frequency_error[drift_source];
+    end
+  end
+
+  // decode the loop gains and the lock threshold into registers
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      proportional_below <= '0;
+      integral_below <= '0;
+      lock_threshold_negative <= '0;
+    end else begin
+      proportional_below <= ~(32'hFFFF_FFFF << kp);
+      integral_below <= ~(32'hFFFF_FFFF << ki);
+      lock_threshold_negative <= lock_threshold[31] ? 32'h8000_0000 : 32'd0 - lock_threshold;
+    end
+  end
 
   // ports
   for (genvar port = 0; port < 4; port++) begin : gen_port
@@ -422,7 +471,10 @@ module pce #(
       .scan_enable            (scan_enable),
       .kp                     (kp),
       .ki                     (ki),
+      .proportional_below     (proportional_below),
+      .integral_below         (integral_below),
       .lock_threshold         (lock_threshold),
+      .lock_threshold_negative (lock_threshold_negative),
       .drift_gain             (port_drift_gain),
       .drift                  (drift),
       .sample_valid           (sample_valid),
@@ -435,7 +487,6 @@ module pce #(
       .sample_buffer          (stage2_buffer),
       .frame_issue            (frame_issue),
       .frame0                 (frame_issue & frame0_pending),
-      .active_bank            (active_bank),
       .arm                    (arm),
       .same_index             (same_index),
       .frequency              (frequency[32*port +: 32]),
@@ -451,12 +502,12 @@ module pce #(
       .csr_write_data         (state_write_data),
       .detector_valid         (detector_valid[port]),
       .detector_pending       (detector_pending[port]),
+      .detector_second        (detector_second[port]),
       .multiplier_a_a         (detector_a_a[port]),
       .multiplier_a_b         (detector_a_b[port]),
       .multiplier_b_a         (detector_b_a[port]),
       .multiplier_b_b         (detector_b_b[port]),
-      .product_a              (detector_product_a[port % 2]),
-      .product_b              (detector_product_b[port % 2]),
+      .detector_result        (detector_result[port % 2]),
       .phase                  (phase[port]),
       .phase_ahead            (phase_ahead[port]),
       .frame_phase            (frame_phase[port]),
@@ -484,6 +535,15 @@ module pce #(
     logic signed [18:0] operand_a_b;
     logic signed [18:0] operand_b_a;
     logic signed [18:0] operand_b_b;
+    logic [37:0]        sum_a;
+    logic [37:0]        carry_a;
+    logic [37:0]        sum_b;
+    logic [37:0]        carry_b;
+    logic signed [37:0] unused_product_a;
+    logic signed [37:0] unused_product_b;
+    logic               started;
+    logic               subtract;
+    logic [37:0]        result;
 
     pce_clock_gate u_gate (
       .clk         (clk_core),
@@ -500,22 +560,48 @@ module pce #(
     assign operand_b_b = upper ? detector_b_b[pair + 2] : detector_b_b[pair];
 
     pce_booth_multiplier #(.A_WIDTH(19), .B_WIDTH(19)) u_multiplier_a (
-      .clk     (gated_clk),
-      .rst_n   (core_reset_n),
-      .enable  (detector_valid[pair] | detector_valid[pair + 2]),
-      .a       (operand_a_a),
-      .b       (operand_a_b),
-      .product (detector_product_a[pair])
+      .clk           (gated_clk),
+      .rst_n         (core_reset_n),
+      .enable        (detector_valid[pair] | detector_valid[pair + 2]),
+      .negate        (1'b0),
+      .a             (operand_a_a),
+      .b             (operand_a_b),
+      .partial_sum   (sum_a),
+      .partial_carry (carry_a),
+      .product       (unused_product_a)
     );
 
     pce_booth_multiplier #(.A_WIDTH(19), .B_WIDTH(19)) u_multiplier_b (
-      .clk     (gated_clk),
-      .rst_n   (core_reset_n),
-      .enable  (detector_valid[pair] | detector_valid[pair + 2]),
-      .a       (operand_b_a),
-      .b       (operand_b_b),
-      .product (detector_product_b[pair])
+      .clk           (gated_clk),
+      .rst_n         (core_reset_n),
+      .enable        (detector_valid[pair] | detector_valid[pair + 2]),
+      .negate        (1'b0),
+      .a             (operand_b_a),
+      .b             (operand_b_b),
+      .partial_sum   (sum_b),
+      .partial_carry (carry_b),
+      .product       (unused_product_b)
     );
+
+    // Add the two carry-save pairs in one adder, giving P = A + B at n = 1
+    // and e = A - B after it. Both fit 38 bits.
+    always_ff @(posedge gated_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        started <= 1'b0;
+        subtract <= 1'b0;
+        result <= '0;
+      end else begin
+        started <= detector_valid[pair] | detector_valid[pair + 2];
+        if (detector_valid[pair] | detector_valid[pair + 2]) begin
+          subtract <= upper ? ~detector_second[pair + 2] : ~detector_second[pair];
+        end
+        if (started) begin
+          result <= sum_a + carry_a + (sum_b ^ {38{subtract}}) + (carry_b ^ {38{subtract}}) + {36'd0, subtract, 1'b0};
+        end
+      end
+    end
+
+    assign detector_result[pair] = result;
 
     // check that the two ports never meet at the multipliers
     detector_exclusive : assert property (@(negedge clk_core) !(detector_valid[pair] && detector_valid[pair + 2]));
@@ -548,6 +634,7 @@ module pce #(
     .dump                (dump),
     .dump_buffer         (stage3_buffer),
     .dump_sum            (dump_sum),
+    .record_dumped       (record_dumped),
     .record_ready        (record_ready),
     .record_ready_buffer (record_ready_buffer),
     .record_sent         (record_sent),

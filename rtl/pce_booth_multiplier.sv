@@ -7,8 +7,11 @@ module pce_booth_multiplier #(
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              enable,
+  input  logic                              negate,
   input  logic signed [A_WIDTH-1:0]         a,
   input  logic signed [B_WIDTH-1:0]         b,
+  output logic [A_WIDTH+B_WIDTH-1:0]        partial_sum,
+  output logic [A_WIDTH+B_WIDTH-1:0]        partial_carry,
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
@@ -64,8 +67,6 @@ module pce_booth_multiplier #(
 
   logic signed [2*DIGITS-1:0] b_extended;
   logic [WIDTH-1:0]           negative_row;
-  logic [WIDTH-1:0]           sum_row;
-  logic [WIDTH-1:0]           carry_row;
   logic                       second_enable;
 
   // extend b to whole digits
@@ -92,10 +93,11 @@ module pce_booth_multiplier #(
       assign triplet = b_extended[2*digit+1:2*digit-1];
     end
 
-    // encode
+    // Encode. Negating every digit gives the product with -b, exactly,
+    // also for the most negative b.
     assign zero = (triplet == 3'b000) | (triplet == 3'b111);
     assign double = (triplet == 3'b011) | (triplet == 3'b100);
-    assign negative = triplet[2] & ~(triplet[1] & triplet[0]);
+    assign negative = ~zero & (triplet[2] ^ negate);
 
     // A negative digit is inverted here and its +1 enters through negative_row.
     assign multiple = double ? {a, 1'b0} : {a[A_WIDTH-1], a};
@@ -154,14 +156,14 @@ module pce_booth_multiplier #(
   // stage 1: carry-save pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_row <= '0;
-      carry_row <= '0;
+      partial_sum <= '0;
+      partial_carry <= '0;
       second_enable <= 1'b0;
     end else begin
       second_enable <= enable;
       if (enable) begin
-        sum_row <= gen_level[LEVELS].row[0];
-        carry_row <= gen_level[LEVELS].row[1];
+        partial_sum <= gen_level[LEVELS].row[0];
+        partial_carry <= gen_level[LEVELS].row[1];
       end
     end
   end
@@ -171,7 +173,7 @@ module pce_booth_multiplier #(
     if (!rst_n) begin
       product <= '0;
     end else if (second_enable) begin
-      product <= sum_row + carry_row;
+      product <= partial_sum + partial_carry;
     end
   end
 

@@ -32,6 +32,8 @@ module pce_lane_scheduler #(
   output logic                beat_second,
   output logic                last_sample,
   output logic                stage1_valid,
+  output logic [1:0]          stage1_position,
+  output logic                stage1_first,
   output logic                stage2_valid,
   output logic [1:0]          stage2_position,
   output logic                stage2_first,
@@ -73,12 +75,10 @@ module pce_lane_scheduler #(
   logic [5:0]       tag_fifo [4];
   logic [5:0]       issue_tag;
   logic [5:0]       head;
-  logic             stage1_first;
   logic             stage1_second;
   logic             stage1_last;
   logic             stage1_bank;
   logic             stage1_buffer;
-  logic [1:0]       stage1_position;
 
   // west input registers
   always_ff @(posedge clk or negedge rst_n) begin

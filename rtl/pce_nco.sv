@@ -15,8 +15,10 @@ module pce_nco (
   input  logic [31:0] table_write_data,
   output logic [31:0] table_read_data,
   output logic        busy,
-  output logic [15:0] cosine,
-  output logic [15:0] negative_sine
+  output logic [15:0] operand_i,
+  output logic [15:0] operand_q,
+  output logic        negate_i,
+  output logic        negate_q
 );
 
   logic               sram_enable;
@@ -26,7 +28,7 @@ module pce_nco (
   logic               register_read;
   logic [7:0]         read_offset;
   logic [1:0]         read_quadrant;
-  logic signed [15:0] slope;
+  logic signed [7:0]  offset;
   logic [1:0]         quadrant_1;
   logic [1:0]         slot_1;
   logic               valid_1;
@@ -38,19 +40,28 @@ module pce_nco (
   logic [1:0]         quadrant_3;
   logic [1:0]         slot_3;
   logic               valid_3;
+  logic [23:0]        sine_sum;
+  logic [23:0]        sine_carry;
+  logic [23:0]        cosine_sum;
+  logic [23:0]        cosine_carry;
+  logic signed [23:0] unused_sine_product;
+  logic signed [23:0] unused_cosine_product;
+  logic signed [23:0] sine_offset_exact;
+  logic signed [23:0] cosine_offset_exact;
+  logic signed [31:0] sine_offset_product;
+  logic signed [31:0] cosine_offset_product;
   logic signed [31:0] sine_product;
   logic signed [31:0] cosine_product;
-  logic signed [31:0] sine_truncated;
-  logic signed [31:0] cosine_truncated;
   logic               sine_round;
+  logic               sine_keep;
   logic               cosine_round;
   logic signed [17:0] cosine_wide;
   logic signed [17:0] sine_wide;
   logic signed [15:0] cosine_value;
   logic signed [15:0] sine_value;
-  logic signed [15:0] lo_cosine;
-  logic signed [15:0] lo_negative_sine;
-  logic [31:0]        lo_fifo [4];
+  logic [33:0]        lo_entry;
+  logic [33:0]        lo_fifo [4];
+  logic [33:0]        lo_head;
 
   // limit to +-32767
   function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
@@ -102,41 +113,62 @@ module pce_nco (
     end
   end
 
-  // issue stage: slope D = (u - 128) x 201
+  // Issue stage: offset u - 128, signed. The stage loads every cycle,
+  // because only valid_1 decides what the next stage takes.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slope <= '0;
+      offset <= '0;
       quadrant_1 <= 2'd0;
       slot_1 <= 2'd0;
       valid_1 <= 1'b0;
     end else begin
       valid_1 <= issue;
-      if (issue) begin
-        slope <= ($signed({8'd0, read_offset}) - 16'sd128) * 16'sd201;
-        quadrant_1 <= read_quadrant;
-        slot_1 <= write_slot;
-      end
+      offset <= {~read_offset[7], read_offset[6:0]};
+      quadrant_1 <= read_quadrant;
+      slot_1 <= write_slot;
     end
   end
 
-  // interpolation products S x D and C x D
-  pce_booth_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_sine_multiplier (
-    .clk     (gated_clk),
-    .rst_n   (rst_n),
-    .enable  (valid_1),
-    .a       (table_read_data[31:16]),
-    .b       (slope),
-    .product (sine_product)
+  // products S x (u - 128) and C x (u - 128), carry-save
+  pce_booth_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_sine_multiplier (
+    .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .enable        (valid_1),
+    .negate        (1'b0),
+    .a             (table_read_data[31:16]),
+    .b             (offset),
+    .partial_sum   (sine_sum),
+    .partial_carry (sine_carry),
+    .product       (unused_sine_product)
   );
 
-  pce_booth_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_cosine_multiplier (
-    .clk     (gated_clk),
-    .rst_n   (rst_n),
-    .enable  (valid_1),
-    .a       (table_read_data[15:0]),
-    .b       (slope),
-    .product (cosine_product)
+  pce_booth_multiplier #(.A_WIDTH(16), .B_WIDTH(8)) u_cosine_multiplier (
+    .clk           (gated_clk),
+    .rst_n         (rst_n),
+    .enable        (valid_1),
+    .negate        (1'b0),
+    .a             (table_read_data[15:0]),
+    .b             (offset),
+    .partial_sum   (cosine_sum),
+    .partial_carry (cosine_carry),
+    .product       (unused_cosine_product)
   );
+
+  // scale by 201 = 128 + 64 + 8 + 1, giving S x D and C x D exactly
+  assign sine_offset_exact = sine_sum + sine_carry;
+  assign cosine_offset_exact = cosine_sum + cosine_carry;
+  assign sine_offset_product = 32'(sine_offset_exact);
+  assign cosine_offset_product = 32'(cosine_offset_exact);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sine_product <= '0;
+      cosine_product <= '0;
+    end else if (valid_2) begin
+      sine_product <= (sine_offset_product <<< 7) + (sine_offset_product <<< 6) + (sine_offset_product <<< 3) + sine_offset_product;
+      cosine_product <= (cosine_offset_product <<< 7) + (cosine_offset_product <<< 6) + (cosine_offset_product <<< 3) + cosine_offset_product;
+    end
+  end
 
   // delay the word to meet its products
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -165,47 +197,22 @@ module pce_nco (
     end
   end
 
-  // interpolate: c = C - RNE(S x D, 23), s = S + RNE(C x D, 23)
-  pce_round #(.WIDTH(32), .SHIFT_WIDTH(5)) u_round_sine (
-    .value     (sine_product),
-    .shift     (5'd23),
-    .truncated (sine_truncated),
-    .round_up  (sine_round)
-  );
-
-  pce_round #(.WIDTH(32), .SHIFT_WIDTH(5)) u_round_cosine (
-    .value     (cosine_product),
-    .shift     (5'd23),
-    .truncated (cosine_truncated),
-    .round_up  (cosine_round)
-  );
-
-  assign cosine_wide = 18'($signed(word_3[15:0])) - sine_truncated[17:0] - 18'(sine_round);
-  assign sine_wide = 18'($signed(word_3[31:16])) + cosine_truncated[17:0] + 18'(cosine_round);
+  // Interpolate: c = C - RNE(S x D, 23), s = S + RNE(C x D, 23). The
+  // rounding enters each adder as its carry-in, -t - r being ~t + ~r.
+  assign sine_round = sine_product[22] & ((|sine_product[21:0]) | sine_product[23]);
+  assign cosine_round = cosine_product[22] & ((|cosine_product[21:0]) | cosine_product[23]);
+  assign sine_keep = ~sine_round;
+  assign cosine_wide = 18'($signed(word_3[15:0])) + ~18'(sine_product >>> 23) + 18'(sine_keep);
+  assign sine_wide = 18'($signed(word_3[31:16])) + 18'(cosine_product >>> 23) + 18'(cosine_round);
   assign cosine_value = saturate(cosine_wide);
   assign sine_value = saturate(sine_wide);
 
-  // unfold the quadrant into cos and -sin
-  always_comb begin
-    case (quadrant_3)
-      2'd0: begin
-        lo_cosine = cosine_value;
-        lo_negative_sine = -sine_value;
-      end
-      2'd1: begin
-        lo_cosine = -sine_value;
-        lo_negative_sine = -cosine_value;
-      end
-      2'd2: begin
-        lo_cosine = -cosine_value;
-        lo_negative_sine = sine_value;
-      end
-      default: begin
-        lo_cosine = sine_value;
-        lo_negative_sine = cosine_value;
-      end
-    endcase
-  end
+  // Unfold the quadrant. The mixer negates its product by the sign of its
+  // Booth digits, so only the swap of c and s is done here.
+  assign lo_entry[15:0] = quadrant_3[0] ? sine_value : cosine_value;
+  assign lo_entry[31:16] = quadrant_3[0] ? cosine_value : sine_value;
+  assign lo_entry[32] = quadrant_3[1] ^ quadrant_3[0];
+  assign lo_entry[33] = ~quadrant_3[1];
 
   // LO FIFO, four beats deep
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -214,12 +221,15 @@ module pce_nco (
         lo_fifo[slot] <= '0;
       end
     end else if (valid_3) begin
-      lo_fifo[slot_3] <= {lo_negative_sine, lo_cosine};
+      lo_fifo[slot_3] <= lo_entry;
     end
   end
 
-  assign cosine = lo_fifo[read_slot][15:0];
-  assign negative_sine = lo_fifo[read_slot][31:16];
+  assign lo_head = lo_fifo[read_slot];
+  assign operand_i = lo_head[15:0];
+  assign operand_q = lo_head[31:16];
+  assign negate_i = lo_head[32];
+  assign negate_q = lo_head[33];
   assign busy = register_read | valid_1 | valid_2 | valid_3;
 
 endmodule

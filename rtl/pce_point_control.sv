@@ -23,7 +23,6 @@ module pce_point_control (
   output logic         issue_second,
   output logic         issue_last,
   output logic         frame0_pending,
-  output logic         active_bank,
   output logic         arm,
   output logic         same_index,
   output logic [127:0] frequency,
@@ -31,6 +30,7 @@ module pce_point_control (
   output logic [15:0]  reserve_number,
   output logic [8:0]   reserve_index,
   output logic [15:0]  reserve_dwell,
+  output logic         record_dumped,
   output logic         record_ready,
   output logic         record_ready_buffer,
   output logic         memory_enable,
@@ -55,17 +55,29 @@ module pce_point_control (
   logic [127:0] step_shifted;
   logic         read_pending;
   logic [15:0]  point_number;
+  logic         armed;
+  logic         armed_next;
+  logic         armed_counted;
+  logic         armed_buffer;
+  logic [8:0]   armed_index;
+  logic [15:0]  armed_dwell;
+  logic         start;
+  logic         active_bank;
   logic         current;
   logic         current_next;
-  logic         started;
   logic         second;
   logic [15:0]  frames_left;
+  logic         started_bank;
   logic         current_buffer;
   logic [8:0]   current_index;
   logic         previous_valid;
+  logic         previous_valid_next;
   logic [8:0]   previous_index;
+  logic [8:0]   previous_index_next;
+  logic [8:0]   queued_index_next;
   logic         drop_previous;
   logic         last_frame;
+  logic         second_to_last;
   logic         frame_tag_in_point;
   logic         frame_tag_bank;
   logic         frame_tag_buffer;
@@ -78,7 +90,8 @@ module pce_point_control (
   logic         finishing_bank;
   logic         finishing_buffer;
   logic [8:0]   finishing_index;
-  logic [7:1]   since_last;
+  logic [8:1]   since_last;
+  logic         drop_armed;
   logic         drop_current;
   logic         drop_finishing;
   logic [1:0]   reserved;
@@ -88,17 +101,22 @@ module pce_point_control (
 
   assign accept_point = seq_point_start & seq_ready;
 
-  // arm the queued point
-  assign last_frame = current & started & (frames_left == 16'd1);
-  assign arm = frame_issue & queued & (queued_age >= 4'd11) & (~current | last_frame) & ~&reserved;
-  assign same_index = previous_valid & (previous_index == queued_index);
+  // arm the queued point at the running point's second-to-last frame
+  assign last_frame = current & (frames_left == 16'd1);
+  assign second_to_last = current & (frames_left == 16'd2);
+  assign arm = frame_issue & queued & (queued_age >= 4'd11) & ~armed & (~current | second_to_last) & ~&reserved;
   assign reserve_buffer = reserved[0];
   assign reserve_number = queued_number;
   assign reserve_index = queued_index;
   assign reserve_dwell = queued_dwell;
 
+  // An armed point starts at the second frame issue after its arming edge.
+  assign frame0_pending = armed & armed_counted;
+  assign start = frame_issue & frame0_pending;
+
   // drop points on a disable or a loss of alignment
-  assign drop_current = current & (~enable | (alignment_lost & started));
+  assign drop_armed = armed & ~enable;
+  assign drop_current = current & (~enable | alignment_lost);
   assign drop_finishing = finishing & ~finished & (~enable | alignment_lost);
 
   // next state of the point slots
@@ -113,7 +131,17 @@ module pce_point_control (
       queued_next = queued;
     end
 
-    if (arm) begin
+    if (~enable) begin
+      armed_next = 1'b0;
+    end else if (arm) begin
+      armed_next = 1'b1;
+    end else if (start) begin
+      armed_next = 1'b0;
+    end else begin
+      armed_next = armed;
+    end
+
+    if (start) begin
       current_next = 1'b1;
     end else if (drop_current) begin
       current_next = 1'b0;
@@ -125,7 +153,7 @@ module pce_point_control (
 
     if (drop_finishing) begin
       finishing_next = 1'b0;
-    end else if (since_last[7]) begin
+    end else if (since_last[8]) begin
       finishing_next = 1'b0;
     end else if (frame_issue && last_frame) begin
       finishing_next = 1'b1;
@@ -145,7 +173,9 @@ module pce_point_control (
     end
   end
 
-  // queue a point
+  // Follow the sequencer inputs while no point is queued, so that the
+  // accept edge itself only sets the queued flag. The point number counts
+  // one edge late, when no point can be accepted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queued <= 1'b0;
@@ -158,13 +188,15 @@ module pce_point_control (
     end else begin
       queued <= queued_next;
       read_pending <= accept_point;
-      if (accept_point) begin
+      if (read_pending) begin
+        point_number <= point_number + 16'd1;
+      end
+      if (!queued) begin
         queued_index <= seq_freq_index;
         queued_dwell <= dwell;
         queued_number <= point_number;
         queued_age <= 4'd0;
-        point_number <= point_number + 16'd1;
-      end else if (queued && queued_age != 4'd15) begin
+      end else if (queued_age != 4'd15) begin
         queued_age <= queued_age + 4'd1;
       end
     end
@@ -177,7 +209,7 @@ module pce_point_control (
       frequency_sum <= '0;
       step_shifted <= '0;
       index_bits <= 9'd0;
-    end else if (accept_point) begin
+    end else if (!queued) begin
       frequency_sum <= base;
       step_shifted <= step;
       index_bits <= seq_freq_index;
@@ -192,15 +224,26 @@ module pce_point_control (
     end
   end
 
+  assign frequency = frequency_sum;
+
   // tag the issued beat
   always_comb begin
     if (frame_issue) begin
-      issue_in_point = current;
-      issue_bank = active_bank;
-      issue_buffer = current_buffer;
-      issue_first = ~started;
-      issue_second = second;
-      issue_last = frames_left == 16'd1;
+      if (start) begin
+        issue_in_point = 1'b1;
+        issue_bank = active_bank;
+        issue_buffer = armed_buffer;
+        issue_first = 1'b1;
+        issue_second = 1'b0;
+        issue_last = 1'b0;
+      end else begin
+        issue_in_point = current;
+        issue_bank = started_bank;
+        issue_buffer = current_buffer;
+        issue_first = 1'b0;
+        issue_second = second;
+        issue_last = frames_left == 16'd1;
+      end
     end else begin
       issue_in_point = frame_tag_in_point;
       issue_bank = frame_tag_bank;
@@ -232,32 +275,48 @@ module pce_point_control (
     end
   end
 
-  // running point
-  assign frame0_pending = current & ~started;
+  // armed point, from its arming edge to its frame 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      armed_counted <= 1'b0;
+      armed_buffer <= 1'b0;
+      armed_index <= 9'd0;
+      armed_dwell <= 16'd0;
+      active_bank <= 1'b0;
+    end else begin
+      armed <= armed_next;
+      if (arm) begin
+        armed_counted <= 1'b0;
+        armed_buffer <= reserved[0];
+        armed_index <= queued_index;
+        armed_dwell <= queued_dwell;
+        active_bank <= ~active_bank;
+      end else if (frame_issue) begin
+        armed_counted <= 1'b1;
+      end
+    end
+  end
 
+  // running point
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= 1'b0;
-      started <= 1'b0;
       second <= 1'b0;
       frames_left <= 16'd0;
-      active_bank <= 1'b0;
+      started_bank <= 1'b0;
       current_buffer <= 1'b0;
       current_index <= 9'd0;
-      frequency <= '0;
     end else begin
       current <= current_next;
-      if (arm) begin
-        started <= 1'b0;
-        second <= 1'b0;
-        frames_left <= queued_dwell;
-        active_bank <= ~active_bank;
-        current_buffer <= reserved[0];
-        current_index <= queued_index;
-        frequency <= frequency_sum;
+      if (start) begin
+        second <= 1'b1;
+        frames_left <= armed_dwell - 16'd1;
+        started_bank <= active_bank;
+        current_buffer <= armed_buffer;
+        current_index <= armed_index;
       end else if (frame_issue && current) begin
-        started <= 1'b1;
-        second <= ~started;
+        second <= 1'b0;
         frames_left <= frames_left - 16'd1;
       end
     end
@@ -265,17 +324,38 @@ module pce_point_control (
 
   // The point armed last lends its live v and lock state to a next point of
   // the same index, because its write-back may come after that point's read.
-  assign drop_previous = current ? drop_current : drop_finishing;
+  always_comb begin
+    if (armed) begin
+      drop_previous = drop_armed;
+    end else if (current) begin
+      drop_previous = drop_current;
+    end else begin
+      drop_previous = drop_finishing;
+    end
+  end
 
+  always_comb begin
+    if (arm) begin
+      previous_valid_next = 1'b1;
+      previous_index_next = queued_index;
+    end else begin
+      previous_valid_next = previous_valid & ~drop_previous;
+      previous_index_next = previous_index;
+    end
+    queued_index_next = queued ? queued_index : seq_freq_index;
+  end
+
+  // Compare the indices from the next-state values, so that same_index is
+  // a register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_valid <= 1'b0;
       previous_index <= 9'd0;
-    end else if (arm) begin
-      previous_valid <= 1'b1;
-      previous_index <= queued_index;
-    end else if (drop_previous) begin
-      previous_valid <= 1'b0;
+      same_index <= 1'b0;
+    end else begin
+      previous_valid <= previous_valid_next;
+      previous_index <= previous_index_next;
+      same_index <= previous_valid_next & (previous_index_next == queued_index_next);
     end
   end
 
@@ -290,10 +370,10 @@ module pce_point_control (
       since_last <= '0;
     end else begin
       finishing <= finishing_next;
-      since_last <= {since_last[6:1], last_sample};
+      since_last <= {since_last[7:1], last_sample};
       if (frame_issue && last_frame) begin
         finished <= 1'b0;
-        finishing_bank <= active_bank;
+        finishing_bank <= started_bank;
         finishing_buffer <= current_buffer;
         finishing_index <= current_index;
       end else if (last_sample) begin
@@ -310,6 +390,8 @@ module pce_point_control (
       for (int buffer = 0; buffer < 2; buffer++) begin
         if (arm && reserved[0] == buffer[0]) begin
           reserved[buffer] <= 1'b1;
+        end else if (drop_armed && armed_buffer == buffer[0]) begin
+          reserved[buffer] <= 1'b0;
         end else if (drop_current && current_buffer == buffer[0]) begin
           reserved[buffer] <= 1'b0;
         end else if (drop_finishing && finishing_buffer == buffer[0]) begin
@@ -321,7 +403,10 @@ module pce_point_control (
     end
   end
 
-  // The header may leave at T + 7, so the record is ready after edge T + 6.
+  // The sums are in the record buffer after edge T + 4, and the header may
+  // leave at T + 7, so formatting starts after T + 3 and the record is ready
+  // after T + 6.
+  assign record_dumped = since_last[3];
   assign record_ready = since_last[5];
   assign record_ready_buffer = finishing_buffer;
 
@@ -336,16 +421,16 @@ module pce_point_control (
     end
   end
 
-  // State memory command: clear, write-back at T + 8, read at t_a + 1.
-  assign memory_enable = clearing | since_last[7] | read_pending;
-  assign memory_write = clearing | since_last[7];
+  // State memory command: clear, write-back at T + 9, read at t_a + 1.
+  assign memory_enable = clearing | since_last[8] | read_pending;
+  assign memory_write = clearing | since_last[8];
   assign memory_clear = clearing;
   assign writeback_bank = finishing_bank;
 
   always_comb begin
     if (clearing) begin
       memory_address = clear_index;
-    end else if (since_last[7]) begin
+    end else if (since_last[8]) begin
       memory_address = finishing_index;
     end else begin
       memory_address = queued_index;
@@ -354,7 +439,7 @@ module pce_point_control (
 
   // status
   assign state_busy = clearing | finishing;
-  assign point_running = current;
+  assign point_running = current | armed;
   assign point_queued = queued;
 
 endmodule

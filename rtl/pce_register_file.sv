@@ -165,13 +165,25 @@ module pce_register_file (
         register_value = {27'd0, result_shift};
       end
       5'b100??: begin
-        register_value = base[32*word_index +: 32];
+        for (int word = 0; word < 4; word++) begin
+          if (word_index == 2'(word)) begin
+            register_value = base[32*word +: 32];
+          end
+        end
       end
       5'b101??: begin
-        register_value = step[32*word_index +: 32];
+        for (int word = 0; word < 4; word++) begin
+          if (word_index == 2'(word)) begin
+            register_value = step[32*word +: 32];
+          end
+        end
       end
       5'b110??: begin
-        register_value = {16'd0, drift_gain[16*word_index +: 16]};
+        for (int word = 0; word < 4; word++) begin
+          if (word_index == 2'(word)) begin
+            register_value = {16'd0, drift_gain[16*word +: 16]};
+          end
+        end
       end
       default: begin
         register_mapped = 1'b0;
@@ -244,13 +256,25 @@ module pce_register_file (
           result_shift <= request_write_data[4:0];
         end
         5'b100??: begin
-          base[32*word_index +: 32] <= request_write_data;
+          for (int word = 0; word < 4; word++) begin
+            if (word_index == 2'(word)) begin
+              base[32*word +: 32] <= request_write_data;
+            end
+          end
         end
         5'b101??: begin
-          step[32*word_index +: 32] <= request_write_data;
+          for (int word = 0; word < 4; word++) begin
+            if (word_index == 2'(word)) begin
+              step[32*word +: 32] <= request_write_data;
+            end
+          end
         end
         5'b110??: begin
-          drift_gain[16*word_index +: 16] <= request_write_data[15:0];
+          for (int word = 0; word < 4; word++) begin
+            if (word_index == 2'(word)) begin
+              drift_gain[16*word +: 16] <= request_write_data[15:0];
+            end
+          end
         end
         default: begin
         end

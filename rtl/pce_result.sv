@@ -18,6 +18,7 @@ module pce_result (
   input  logic [7:0]   dump,
   input  logic         dump_buffer,
   input  logic [767:0] dump_sum,
+  input  logic         record_dumped,
   input  logic         record_ready,
   input  logic         record_ready_buffer,
   output logic         record_sent,
@@ -27,6 +28,8 @@ module pce_result (
   output logic [63:0]  east_data,
   input  logic         east_ready
 );
+
+  localparam int FIFO_DEPTH = 4;
 
   logic               gated_clk;
   logic [95:0]        sums [2][8];
@@ -42,26 +45,51 @@ module pce_result (
   logic               sending;
   logic               continuing;
   logic               advance;
-  logic               format_buffer;
-  logic [2:0]         format_receiver;
-  logic [95:0]        format_sum;
+  logic [63:0]        header;
+  logic [3:0]         header_lock;
+  logic [63:0]        offered;
+  logic [1:0]         format_pending;
+  logic               format_older;
+  logic               job_valid;
+  logic               job_buffer;
+  logic [2:0]         job_receiver;
+  logic               issue;
+  logic               issue_buffer;
+  logic [2:0]         issue_receiver;
+  logic               take_pending;
+  logic               pending_buffer;
+  logic [2:0]         occupancy;
+  logic               selected_valid;
+  logic [95:0]        selected_sum;
+  logic [15:0]        shift_below;
+  logic signed [47:0] selected_i;
+  logic signed [47:0] selected_q;
+  logic               shifted_valid;
   logic signed [47:0] truncated_i;
   logic signed [47:0] truncated_q;
   logic               round_i;
   logic               round_q;
   logic [63:0]        formatted;
-  logic [63:0]        staging;
-  logic [63:0]        header;
-  logic [3:0]         header_lock;
+  logic [63:0]        fifo [FIFO_DEPTH];
+  logic [1:0]         fifo_write;
+  logic [1:0]         fifo_read;
+  logic               pop;
 
-  // limit to +-(2^31 - 1)
-  function automatic logic [31:0] saturate(input logic signed [48:0] value);
-    if (value > 49'sh0_7FFF_FFFF) begin
+  // Round up and limit to +-(2^31 - 1). The limits are found from the
+  // truncated value, so that they do not wait for the increment.
+  function automatic logic [31:0] saturate(input logic [47:0] value, input logic round_up);
+    logic high;
+    logic low;
+    logic [31:0] rounded;
+    high = (~value[47] & (|value[46:31])) | ((value[47:31] == 17'd0) & (&value[30:0]) & round_up);
+    low = (value[47] & ~(&value[46:31])) | ((&value[47:31]) & (value[30:0] == 31'd0) & ~round_up);
+    rounded = value[31:0] + 32'(round_up);
+    if (high) begin
       return 32'h7FFF_FFFF;
-    end else if (value < -49'sh0_7FFF_FFFF) begin
+    end else if (low) begin
       return 32'h8000_0001;
     end else begin
-      return value[31:0];
+      return rounded;
     end
   endfunction
 
@@ -119,31 +147,99 @@ module pce_result (
     end
   end
 
+  // Format the receiver beats ahead of the link, in record order, into a
+  // FIFO. The first beat of a record is in the FIFO at T + 7.
+  assign pending_buffer = (format_pending[0] & format_pending[1]) ? format_older : format_pending[1];
+  assign take_pending = ~job_valid & |format_pending;
+  assign issue = (job_valid | take_pending) & (occupancy < 3'(FIFO_DEPTH));
+  assign issue_buffer = job_valid ? job_buffer : pending_buffer;
+  assign issue_receiver = job_valid ? job_receiver : 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      format_pending <= 2'b00;
+      format_older <= 1'b0;
+      job_valid <= 1'b0;
+      job_buffer <= 1'b0;
+      job_receiver <= 3'd0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (record_dumped && record_ready_buffer == buffer[0]) begin
+          format_pending[buffer] <= 1'b1;
+        end else if (issue && !job_valid && pending_buffer == buffer[0]) begin
+          format_pending[buffer] <= 1'b0;
+        end
+      end
+      if (record_dumped && format_pending[~record_ready_buffer]) begin
+        format_older <= ~record_ready_buffer;
+      end
+      if (issue) begin
+        job_valid <= issue_receiver != 3'd7;
+        job_buffer <= issue_buffer;
+        job_receiver <= issue_receiver + 3'd1;
+      end
+    end
+  end
+
+  // decode the rounding position once
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_below <= '0;
+    end else begin
+      shift_below <= ~(16'hFFFF << result_shift);
+    end
+  end
+
+  // select, then shift and round, then saturate
+  assign selected_i = selected_sum[95:48];
+  assign selected_q = selected_sum[47:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected_valid <= 1'b0;
+      selected_sum <= '0;
+      shifted_valid <= 1'b0;
+      truncated_i <= '0;
+      truncated_q <= '0;
+      round_i <= 1'b0;
+      round_q <= 1'b0;
+    end else begin
+      selected_valid <= issue;
+      shifted_valid <= selected_valid;
+      if (issue) begin
+        selected_sum <= sums[issue_buffer][issue_receiver];
+      end
+      if (selected_valid) begin
+        truncated_i <= selected_i >>> result_shift;
+        truncated_q <= selected_q >>> result_shift;
+        round_i <= (|(selected_i[15:0] & shift_below & ~(shift_below >> 1)))
+                 & ((|(selected_i[15:0] & (shift_below >> 1))) | selected_i[6'(result_shift)]);
+        round_q <= (|(selected_q[15:0] & shift_below & ~(shift_below >> 1)))
+                 & ((|(selected_q[15:0] & (shift_below >> 1))) | selected_q[6'(result_shift)]);
+      end
+    end
+  end
+
+  assign formatted = {saturate(truncated_i, round_i), saturate(truncated_q, round_q)};
+
+  // formatted beats
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+        fifo[slot] <= '0;
+      end
+      fifo_write <= 2'd0;
+    end else if (shifted_valid) begin
+      fifo[fifo_write] <= formatted;
+      fifo_write <= fifo_write + 2'd1;
+    end
+  end
+
   // Records leave in the order they became ready.
   assign candidate = (ready[0] & ready[1]) ? older : ready[1];
   assign continuing = sending & (beat != 4'd8);
   assign advance = ~east_valid | east_ready;
-
-  // select the next receiver to format from registers only
-  assign format_buffer = continuing ? record_sent_buffer : candidate;
-  assign format_receiver = continuing ? beat[2:0] + 3'd1 : 3'd0;
-  assign format_sum = sums[format_buffer][format_receiver];
-
-  pce_round #(.WIDTH(48), .SHIFT_WIDTH(5)) u_round_i (
-    .value     (format_sum[95:48]),
-    .shift     (result_shift),
-    .truncated (truncated_i),
-    .round_up  (round_i)
-  );
-
-  pce_round #(.WIDTH(48), .SHIFT_WIDTH(5)) u_round_q (
-    .value     (format_sum[47:0]),
-    .shift     (result_shift),
-    .truncated (truncated_q),
-    .round_up  (round_q)
-  );
-
-  assign formatted = {saturate(49'(truncated_i) + 49'(round_i)), saturate(49'(truncated_q) + 49'(round_q))};
+  assign pop = advance & continuing;
 
   // Ports whose last lock update lands at this edge pass it straight to the
   // header, so that the header can leave at T + 7.
@@ -159,27 +255,30 @@ module pce_result (
 
   assign header = {number[candidate], 7'd0, index[candidate], dwell[candidate], clip_flags[candidate], 4'd0, header_lock};
 
+  // The next beat is chosen from registers, so that east_ready only steers
+  // the final load.
+  assign offered = continuing ? fifo[fifo_read] : header;
+
   // send the header, then eight receivers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       east_valid <= 1'b0;
       east_last <= 1'b0;
       east_data <= '0;
-      staging <= '0;
       beat <= 4'd0;
       sending <= 1'b0;
       record_sent_buffer <= 1'b0;
+      fifo_read <= 2'd0;
     end else if (advance) begin
       if (continuing) begin
-        east_data <= staging;
+        east_data <= offered;
         east_last <= beat == 4'd7;
-        staging <= formatted;
         beat <= beat + 4'd1;
+        fifo_read <= fifo_read + 2'd1;
       end else if (|ready) begin
         east_valid <= 1'b1;
-        east_data <= header;
+        east_data <= offered;
         east_last <= 1'b0;
-        staging <= formatted;
         beat <= 4'd0;
         sending <= 1'b1;
         record_sent_buffer <= candidate;
@@ -192,6 +291,15 @@ module pce_result (
   end
 
   assign record_sent = east_valid & east_ready & east_last;
+
+  // count the beats issued to the formatter and not yet sent
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy <= 3'd0;
+    end else begin
+      occupancy <= occupancy + 3'(issue) - 3'(pop);
+    end
+  end
 
   // ready flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -211,5 +319,9 @@ module pce_result (
       end
     end
   end
+
+  // check that every receiver beat was formatted in time
+  formatted_in_time : assert property (@(posedge clk)
+    !(advance && continuing) || (occupancy > 3'(selected_valid) + 3'(shifted_valid)));
 
 endmodule

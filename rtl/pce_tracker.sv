@@ -6,7 +6,10 @@ module pce_tracker (
   input  logic               scan_enable,
   input  logic [4:0]         kp,
   input  logic [4:0]         ki,
+  input  logic [31:0]        proportional_below,
+  input  logic [31:0]        integral_below,
   input  logic [31:0]        lock_threshold,
+  input  logic [31:0]        lock_threshold_negative,
   input  logic signed [15:0] drift_gain,
   input  logic [31:0]        drift,
   input  logic               sample_valid,
@@ -19,7 +22,6 @@ module pce_tracker (
   input  logic               sample_buffer,
   input  logic               frame_issue,
   input  logic               frame0,
-  input  logic               active_bank,
   input  logic               arm,
   input  logic               same_index,
   input  logic [31:0]        frequency,
@@ -35,12 +37,12 @@ module pce_tracker (
   input  logic [31:0]        csr_write_data,
   output logic               detector_valid,
   output logic               detector_pending,
+  output logic               detector_second,
   output logic signed [18:0] multiplier_a_a,
   output logic signed [18:0] multiplier_a_b,
   output logic signed [18:0] multiplier_b_a,
   output logic signed [18:0] multiplier_b_b,
-  input  logic signed [37:0] product_a,
-  input  logic signed [37:0] product_b,
+  input  logic [37:0]        detector_result,
   output logic [31:0]        phase,
   output logic [31:0]        phase_ahead,
   output logic [31:0]        frame_phase,
@@ -82,14 +84,28 @@ module pce_tracker (
   logic               stage5_last;
   logic               stage5_bank;
   logic               stage5_buffer;
-  logic [38:0]        power_sum;
   logic [37:0]        power;
+  logic [37:0]        power_smeared;
+  logic [37:0]        power_leading;
   logic [5:0]         leading;
-  logic [5:0]         leading_next;
-  logic signed [38:0] difference;
-  logic signed [38:0] difference_truncated;
-  logic               difference_round;
-  logic signed [67:0] scaled;
+  logic               shift_right;
+  logic [4:0]         left_amount;
+  logic [3:0]         right_amount;
+  logic [37:0]        left_overflow_mask;
+  logic [7:0]         right_below;
+  logic signed [37:0] difference;
+  logic [37:0]        difference_flipped;
+  logic               left_overflow;
+  logic [31:0]        left_shifted;
+  logic [31:0]        left_result;
+  logic signed [37:0] right_truncated;
+  logic               right_guard;
+  logic               right_sticky;
+  logic               right_round;
+  logic               right_high;
+  logic               right_low;
+  logic [31:0]        right_rounded;
+  logic [31:0]        right_result;
   logic signed [31:0] error_next;
   logic signed [31:0] error;
   logic               stage6_valid;
@@ -97,29 +113,42 @@ module pce_tracker (
   logic               stage6_last;
   logic               stage6_bank;
   logic               stage6_buffer;
-  logic signed [31:0] integral_truncated;
-  logic               integral_round;
   logic signed [31:0] proportional_truncated;
   logic               proportional_round;
-  logic [31:0]        magnitude;
+  logic signed [31:0] integral_truncated;
+  logic               integral_round_next;
   logic               below;
   logic [3:0]         count_next;
   logic [31:0]        frequency_error [2];
+  logic [31:0]        frequency_word [2];
   logic [3:0]         lock_count [2];
-  logic signed [31:0] correction;
-  logic               correction_bank;
+  logic [31:0]        loaded_error;
+  logic [31:0]        loaded_word;
+  logic [31:0]        correction;
+  logic               correction_round;
+  logic               correction_kept;
+  logic signed [31:0] integral;
+  logic               integral_round;
+  logic               integral_valid;
+  logic               integral_bank;
   logic               loop_update;
   logic               new_lock;
-  logic signed [47:0] drift_product;
-  logic signed [47:0] drift_truncated;
-  logic               drift_round;
+  logic               active_bank;
+  logic               started_bank;
+  logic               started_bank_next;
+  logic [47:0]        drift_sum;
+  logic [47:0]        drift_carry;
+  logic signed [47:0] unused_drift_product;
+  logic [11:0]        unused_drift_low;
+  logic               drift_odd;
+  logic [3:0]         unused_drift_high;
+  logic [31:0]        drift_rounded;
+  logic [11:0]        unused_drift_fraction;
   logic [31:0]        drift_term;
-  logic [31:0]        correction_term;
-  logic               frame_advance;
-  logic               drift_pending;
-  logic [31:0]        advance_term;
-  logic [31:0]        carried_drift;
-  logic               carried_round;
+  logic [31:0]        advance_word;
+  logic [31:0]        phase_hold;
+  logic [31:0]        phase_advance;
+  logic [31:0]        phase_start;
   logic               memory_select;
   logic [63:0]        write_data;
   logic [63:0]        write_mask;
@@ -131,7 +160,7 @@ module pce_tracker (
 
   // Gate the sample pipeline, the loop filter and its banks; the phase
   // accumulator and the drift product run on the free clock.
-  assign clock_enable = sample_valid | stage3_valid | stage4_valid | stage5_valid | stage6_valid | correction_valid | arm;
+  assign clock_enable = sample_valid | stage3_valid | stage4_valid | stage5_valid | stage6_valid | correction_valid | integral_valid | arm;
 
   pce_clock_gate u_gate (
     .clk         (clk),
@@ -194,6 +223,7 @@ module pce_tracker (
   assign multiplier_b_b = stage3_second ? sum_q : predicted_q;
   assign detector_valid = stage3_valid;
   assign detector_pending = stage4_valid;
+  assign detector_second = stage3_second;
 
   // keep w and carry the tag past the multipliers
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -228,32 +258,49 @@ module pce_tracker (
     end
   end
 
-  // error e = zQ wI - zI wQ and the signal power P = wI^2 + wQ^2
-  assign difference = 39'(product_a) - 39'(product_b);
-  assign power_sum = 39'(product_a) + 39'(product_b);
+  // The detector result is the exact error e = zQ wI - zI wQ, or the power
+  // P = wI^2 + wQ^2 at n = 1.
+  assign difference = detector_result;
 
-  pce_round #(.WIDTH(39), .SHIFT_WIDTH(4)) u_round_error (
-    .value     (difference),
-    .shift     (4'(leading - 6'd29)),
-    .truncated (difference_truncated),
-    .round_up  (difference_round)
-  );
+  // normalize the error by 2^(29 - L), shifting left for L <= 29
+  assign difference_flipped = difference ^ {38{difference[37]}};
+  assign left_overflow = |(difference_flipped & left_overflow_mask);
+  assign left_shifted = difference[31:0] << left_amount;
 
-  // normalize the error by 2^(29 - L)
   always_comb begin
-    if (leading <= 6'd29) begin
-      scaled = 68'(difference) <<< (6'd29 - leading);
+    if (left_overflow) begin
+      left_result = difference[37] ? 32'h8000_0001 : 32'h7FFF_FFFF;
+    end else if (left_shifted == 32'h8000_0000) begin
+      left_result = 32'h8000_0001;
     end else begin
-      scaled = 68'(difference_truncated) + 68'(difference_round);
-    end
-    if (scaled > 68'sh7FFF_FFFF) begin
-      error_next = 32'sh7FFF_FFFF;
-    end else if (scaled < -68'sh7FFF_FFFF) begin
-      error_next = -32'sh7FFF_FFFF;
-    end else begin
-      error_next = scaled[31:0];
+      left_result = left_shifted;
     end
   end
+
+  // or shifting right with rounding to nearest even for L > 29
+  assign right_truncated = difference >>> right_amount;
+  assign right_guard = |(difference[7:0] & right_below & ~(right_below >> 1));
+  assign right_sticky = |(difference[7:0] & (right_below >> 1));
+  assign right_round = right_guard & (right_sticky | right_truncated[0]);
+  assign right_rounded = right_truncated[31:0] + 32'(right_round);
+
+  // find the limits from the truncated value, beside the increment
+  assign right_high = (~right_truncated[37] & (|right_truncated[36:31]))
+                    | ((right_truncated[37:31] == 7'd0) & (&right_truncated[30:0]) & right_round);
+  assign right_low = (right_truncated[37] & ~(&right_truncated[36:31]))
+                   | ((&right_truncated[37:31]) & (right_truncated[30:0] == 31'd0) & ~right_round);
+
+  always_comb begin
+    if (right_high) begin
+      right_result = 32'h7FFF_FFFF;
+    end else if (right_low) begin
+      right_result = 32'h8000_0001;
+    end else begin
+      right_result = right_rounded;
+    end
+  end
+
+  assign error_next = shift_right ? right_result : left_result;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,7 +319,7 @@ module pce_tracker (
         stage6_bank <= stage5_bank;
         stage6_buffer <= stage5_buffer;
         if (stage5_second) begin
-          power <= power_sum[37:0];
+          power <= detector_result;
         end else begin
           error <= error_next;
         end
@@ -280,34 +327,50 @@ module pce_tracker (
     end
   end
 
-  // find the leading one of P
+  // Find the leading one L of P (0 for P = 0) as the top of a mask of
+  // ones, and decode the normalization from it.
   always_comb begin
-    leading_next = 6'd0;
-    for (int bit_index = 0; bit_index < 38; bit_index++) begin
-      if (power[bit_index]) begin
-        leading_next = 6'(bit_index);
-      end
+    power_smeared = power | 38'd1;
+    for (int distance = 1; distance < 38; distance = distance * 2) begin
+      power_smeared = power_smeared | (power_smeared >> distance);
     end
   end
 
-  // loop filter terms
-  pce_round #(.WIDTH(32), .SHIFT_WIDTH(5)) u_round_integral (
-    .value     (error),
-    .shift     (ki),
-    .truncated (integral_truncated),
-    .round_up  (integral_round)
-  );
+  assign power_leading = power_smeared & ~(power_smeared >> 1);
 
-  pce_round #(.WIDTH(32), .SHIFT_WIDTH(5)) u_round_proportional (
-    .value     (error),
-    .shift     (kp),
-    .truncated (proportional_truncated),
-    .round_up  (proportional_round)
-  );
+  always_comb begin
+    leading = 6'd0;
+    for (int position = 0; position < 38; position++) begin
+      leading = leading | (power_leading[position] ? 6'(position) : 6'd0);
+    end
+  end
 
-  // lock count
-  assign magnitude = error[31] ? 32'(-error) : 32'(error);
-  assign below = magnitude < lock_threshold;
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_right <= 1'b0;
+      left_amount <= 5'd0;
+      right_amount <= 4'd0;
+      left_overflow_mask <= '0;
+      right_below <= '0;
+    end else if (stage6_valid && stage6_second) begin
+      shift_right <= power_smeared[30];
+      left_amount <= 5'(6'd29 - leading);
+      right_amount <= 4'(leading - 6'd29);
+      left_overflow_mask <= ~power_smeared << 1;
+      right_below <= power_smeared[37:30];
+    end
+  end
+
+  // loop filter terms, rounding by the decoded masks
+  assign proportional_truncated = error >>> kp;
+  assign proportional_round = (|(error & proportional_below & ~(proportional_below >> 1)))
+                            & ((|(error & (proportional_below >> 1))) | proportional_truncated[0]);
+  assign integral_truncated = error >>> ki;
+  assign integral_round_next = (|(error & integral_below & ~(integral_below >> 1)))
+                             & ((|(error & (integral_below >> 1))) | integral_truncated[0]);
+
+  // lock count, comparing |e_n| without forming it
+  assign below = error[31] ? (error > $signed(lock_threshold_negative)) : ($unsigned(error) < lock_threshold);
   assign count_next = !below ? 4'd0 : (lock_count[stage6_bank] == 4'd8) ? 4'd8 : lock_count[stage6_bank] + 4'd1;
   assign loop_update = stage6_valid & ~stage6_second;
   assign new_lock = same_index ? lock_count[active_bank][3] : state_read_data[0];
@@ -318,33 +381,38 @@ module pce_tracker (
   assign lock_buffer = stage6_buffer;
   assign lock_value = count_next[3];
 
-  // v, g and lock by bank; the arming edge loads the next point's bank
+  // A term of an earlier point is dropped once the next point has started,
+  // which is decided here already against the bank started after this edge.
+  // The rounding of g enters the phase adders as their carry-in.
+  assign correction_kept = loop_update & (stage6_bank == started_bank_next);
+
+  // g, the v step and lock at E + 7
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      leading <= 6'd0;
-      frequency_error[0] <= '0;
-      frequency_error[1] <= '0;
+      correction <= '0;
+      correction_round <= 1'b0;
+      correction_valid <= 1'b0;
+      integral <= '0;
+      integral_round <= 1'b0;
+      integral_valid <= 1'b0;
+      integral_bank <= 1'b0;
       lock_count[0] <= 4'd0;
       lock_count[1] <= 4'd0;
-      correction <= '0;
-      correction_valid <= 1'b0;
-      correction_bank <= 1'b0;
       locked <= 1'b0;
     end else begin
       correction_valid <= loop_update;
-      if (stage6_valid && stage6_second) begin
-        leading <= leading_next;
-      end
+      integral_valid <= loop_update;
+      correction <= correction_kept ? proportional_truncated : 32'd0;
+      correction_round <= correction_kept & proportional_round;
       if (loop_update) begin
-        correction <= proportional_truncated + 32'(proportional_round);
-        correction_bank <= stage6_bank;
+        integral <= integral_truncated;
+        integral_round <= integral_round_next;
+        integral_bank <= stage6_bank;
       end
       for (int bank = 0; bank < 2; bank++) begin
         if (arm && bank[0] == ~active_bank) begin
-          frequency_error[bank] <= same_index ? frequency_error[active_bank] : state_read_data[63:32];
           lock_count[bank] <= new_lock ? 4'd8 : 4'd0;
         end else if (loop_update && bank[0] == stage6_bank) begin
-          frequency_error[bank] <= frequency_error[bank] + integral_truncated + 32'(integral_round);
           lock_count[bank] <= count_next;
         end
       end
@@ -356,49 +424,95 @@ module pce_tracker (
     end
   end
 
+  // v and f + v by bank at E + 8; the arming edge loads the next point's bank
+  assign loaded_error = same_index ? frequency_error[active_bank] : state_read_data[63:32];
+  assign loaded_word = frequency + loaded_error;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency_error[0] <= '0;
+      frequency_error[1] <= '0;
+      frequency_word[0] <= '0;
+      frequency_word[1] <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (arm && bank[0] == ~active_bank) begin
+          frequency_error[bank] <= loaded_error;
+          frequency_word[bank] <= loaded_word;
+        end else if (integral_valid && bank[0] == integral_bank) begin
+          frequency_error[bank] <= frequency_error[bank] + integral + 32'(integral_round);
+          frequency_word[bank] <= frequency_word[bank] + integral + 32'(integral_round);
+        end
+      end
+    end
+  end
+
+  // Keep local copies of the bank selects, so that the phase accumulators
+  // do not hang on one register across the block. The keep attribute stops
+  // synthesis from merging them with the point control's own.
+  assign started_bank_next = frame0 ? active_bank : started_bank;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_bank <= 1'b0;
+      started_bank <= 1'b0;
+    end else begin
+      if (arm) begin
+        active_bank <= ~active_bank;
+      end
+      started_bank <= started_bank_next;
+    end
+  end
+
   assign active_frequency_error = frequency_error[active_bank];
 
-  // drift term t = RNE(h x d, 12)
+  // drift term t = RNE(h x d, 12), rounded in the multiplier's second stage
   pce_booth_multiplier #(.A_WIDTH(32), .B_WIDTH(16)) u_drift_multiplier (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .enable  (1'b1),
-    .a       (drift),
-    .b       (drift_gain),
-    .product (drift_product)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (1'b1),
+    .negate        (1'b0),
+    .a             (drift),
+    .b             (drift_gain),
+    .partial_sum   (drift_sum),
+    .partial_carry (drift_carry),
+    .product       (unused_drift_product)
   );
 
-  pce_round #(.WIDTH(48), .SHIFT_WIDTH(4)) u_round_drift (
-    .value     (drift_product),
-    .shift     (4'd12),
-    .truncated (drift_truncated),
-    .round_up  (drift_round)
-  );
+  // RNE(x, 12) is (x + 2^11 - 1 + x[12]) / 2^12, truncated.
+  assign {drift_odd, unused_drift_low} = drift_sum[12:0] + drift_carry[12:0];
+  assign {unused_drift_high, drift_rounded, unused_drift_fraction} = drift_sum + drift_carry + 48'h7FF + 48'(drift_odd);
 
-  assign drift_term = drift_truncated[31:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_term <= '0;
+    end else begin
+      drift_term <= drift_rounded;
+    end
+  end
 
-  // A term of an earlier point is dropped once the next point is armed.
-  assign correction_term = (correction_valid && correction_bank == active_bank) ? correction : 32'd0;
-  assign frame_advance = frame_issue & ~frame0;
-  assign advance_term = frame_advance ? frequency + active_frequency_error : 32'd0;
-  assign carried_drift = (frame_advance | drift_pending) ? drift_term : 32'd0;
-  assign carried_round = (frame_advance | drift_pending) & drift_round;
+  // phase terms
+  assign advance_word = frequency_word[active_bank];
+  assign phase_hold = phase + correction + 32'(correction_round);
+  assign phase_advance = phase + advance_word + drift_term + correction + 32'(correction_round);
+  assign phase_start = advance_word + drift_term;
 
-  // phase read one edge ahead by the table, valid when the next edge is no frame advance
-  assign phase_ahead = phase + correction_term + (drift_pending ? drift_term : 32'd0) + 32'(drift_pending & drift_round);
+  // phase read one edge ahead by the table, valid when the next edge is no frame issue
+  assign phase_ahead = phase_hold;
 
   // phase accumulator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       frame_phase <= '0;
-      drift_pending <= 1'b0;
     end else begin
-      drift_pending <= frame0;
       if (frame0) begin
-        phase <= frequency + active_frequency_error;
+        phase <= phase_start;
+      end else if (frame_issue) begin
+        phase <= phase_advance;
       end else begin
-        phase <= phase + advance_term + carried_drift + correction_term + 32'(carried_round);
+        phase <= phase_hold;
       end
       if (frame_issue) begin
         frame_phase <= frame0 ? 32'd0 : phase;
