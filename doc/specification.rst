@@ -36,14 +36,19 @@ Timing across levels therefore reduces to the block's own timing.
        FIFO
    * - ``pce_mixer``
      - LANES
-     - two 14 x 16 Booth multipliers, I and Q
+     - two 14 x 16 Booth multipliers, I and Q, which also apply the sign of
+       the LO quadrant
    * - ``pce_integrator``
      - 8
      - 48-bit I and Q sums over a point, clip flags
    * - ``pce_tracker``
      - 4
-     - image sum, phase detector, normalization, loop filter, drift product,
-       phase accumulator, state memory
+     - image sum, normalization, loop filter, drift product, phase
+       accumulator, state memory
+   * - phase detector pair (in ``pce``)
+     - 2
+     - two 19 x 19 Booth multipliers shared by ports 0 and 2, and by ports 1
+       and 3, whose reference samples never arrive in the same beat
    * - ``pce_point_control``
      - 1
      - point queue, arming, frequency words, ``seq_`` handshake, state clear
@@ -124,10 +129,13 @@ register per point. An assertion in the RTL holds the 12-cycle deadline, and
 the reference model is cycle-exact on these edges.
 
 The NCO issues the LO of a beat at the edge after the beat four beats earlier
-was sampled: the table SRAM reads at that edge, its data is registered at the
-macro pins one edge later, the interpolation product one edge after that, and
-the folded LO enters a four-entry FIFO at the fourth edge. At full rate the
-beat arrives at that same edge, and with gaps the LO waits in the FIFO.
+was sampled. The table SRAM is read one edge ahead of the issue, from the
+phase accumulator plus the terms that the issue edge adds, so that the word is
+at the macro pins at the issue edge. The slope products S x (u - 128) and
+C x (u - 128) take a 16 x 8 Booth multiplier each and are then scaled by 201
+with shifts and adds. The interpolated LO enters a four-entry FIFO three edges
+after the issue. At full rate the beat arrives at that edge, and with gaps
+the LO waits in the FIFO.
 
 The loop delay from a frame's phase to its correction is about six frames at
 full rate, which bounds the loop gains. ``model/gain_study.py`` shows which
@@ -135,7 +143,9 @@ gains stay stable over 40 dB of signal level.
 
 The result latency counts from edge T, which samples a point's last sample.
 Receiver 7's sum is complete at T + 3 and the sums are copied into a record
-buffer at T + 4. The header waits for the lock flags of the last frame, whose
+buffer at T + 4. A three-stage formatter (receiver select, shift and round,
+saturate) then fills a four-beat FIFO ahead of the link, so that the first
+receiver beat is ready at T + 7. The header waits for the lock flags of the last frame, whose
 update lands at T + 7, so it is offered from T + 7 with the flags taken one
 stage early, and the eight receiver beats follow. The last beat transfers at
 T + 16 with the link ready, against the specification's 17. The schedule
@@ -189,8 +199,8 @@ Scan is full. Every flip-flop becomes ``sg13g2_sdfrbpq_1``, in eight balanced
 chains on ``clk_core`` and one on ``clk_csr``, stitched by placement. No chain
 ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 ``pce_clock_gate``, with the test enable on ``scan_enable``: one for each lane,
-each integrator bank, each tracker port, the result buffer and the register
-file.
+each integrator bank, each tracker port, each phase detector pair, the result
+buffer and the register file, fourteen in all at ``LANES = 4``.
 
 Size
 ----
