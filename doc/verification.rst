@@ -80,8 +80,9 @@ Runs
      - S5
    * - ``gain``
      - Reference levels from 40 dB below full scale to overdriven, two ports
-       at the nominal IF with noise-free test receivers, against the model and
-       the v read back from state.
+       at the nominal IF with noise-free test receivers, then references that
+       step up after a weak start so that e_n saturates in its left shift,
+       against the model and the v read back from state.
      - R2, R5
    * - ``crest``
      - Table words 1 and 254 built at an amplitude of 2^15, and LO phases that
@@ -96,7 +97,8 @@ Runs
    * - ``core_reset``
      - ``rst_core_n`` alone in mid-traffic, a register read cut by a core
        reset, and an access in the first register cycle after the reset.
-       Beats are discarded after the reset until a frame mark.
+       Beats are discarded after the reset until a frame mark. Both resets
+       pass straight through with ``test_mode`` high.
      - R9, S1
    * - ``csr_reset``
      - ``rst_csr_n`` alone in mid-traffic, during each step of a read and a
@@ -150,6 +152,37 @@ compared in every cycle, and ``east_last`` and ``east_data`` whenever
 with ``east_ready`` high, ``CONTROL`` is written to 0, the bench waits for
 ``STATE_BUSY`` to clear, and every address in ``readback.hex`` is read and
 compared.
+
+The ``gain`` case ends with five points that saturate the normalized error
+e_n in its left shift, which a steady reference never does, because the
+magnitude of e then stays near or below P. In four of them every reference is weak for the point's first
+two frames and then steps up by 20 dB with a quarter-turn jump, and each port
+takes each of four weak levels once. In the fifth the stored v of the drift
+source is a quarter turn plus 7 degrees, so frame 1's LO lies opposite frame
+0's, and references of one LSB in both frames give P = 1 and L = 0. The
+generator counts the saturations on each port and stops unless every port
+saturates at L = 0 and at three other values of L, and unless at least four
+different bits of e above bit L + 1 each decide an overflow alone.
+``python3 model/gen_cases.py`` prints for the present case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - L of the saturated errors
+     - bits of e that decide an overflow alone
+   * - 0
+     - 0, 7, 10, 14, 18
+     - 2 to 5, 9 to 14, 17, 18, 20, 21
+   * - 1
+     - 0, 10, 13, 15, 18
+     - 2, 3, 5, 12, 13, 15, 17, 18, 20, 21
+   * - 2
+     - 0, 10, 11, 15, 18
+     - 2, 3, 5, 12 to 15, 17, 18, 20, 21
+   * - 3
+     - 0, 9, 12, 15, 18
+     - 2, 3, 4, 11, 12, 14, 15, 17, 18, 20, 21
 
 The k-th marked beat is paired with the k-th record. The result latency of a
 point is the stream edge of its record's last transfer less the edge of its
@@ -228,8 +261,19 @@ record. Once the marks return, the records that follow must number from 0. The r
 return either the written value or, if the core had not yet taken it, the
 reset value. At least one read must return the written value with its
 acknowledge arriving after the reset began, which is the case of a reset 0 to
-40 ns after the core acknowledged. Last, a read and then a write are made in
+40 ns after the core acknowledged. Then a read and a write are made in
 the first register cycle after a core reset.
+
+Last, ``core_reset`` repeats both resets with ``test_mode`` high and
+``scan_enable`` low, where the two synchronizer stages are bypassed. A core
+reset must return ``LOCK_THRESHOLD`` to its reset value, and ``seq_ready``
+must rise after the state clear exactly 2 cycles sooner, counted from the
+release, than after the same reset in functional operation. A read raised in
+the first register cycle after a ``rst_csr_n`` release must be acknowledged
+40 ns (two ``clk_csr`` cycles) sooner than in functional operation. Each
+release of ``rst_csr_n`` is timed so that the register edge that should take
+the read comes 3 ns before a ``clk_core`` edge, because the crossing to the
+core would otherwise add one ``clk_csr`` cycle in one mode and not the other.
 
 ``csr_reset`` asserts ``rst_csr_n`` for 2 us during a read, with the requester
 dropping its request as a register-domain device would. At least four records

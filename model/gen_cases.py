@@ -4,6 +4,7 @@
 import math
 import random
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 MODEL_FOLDER = Path(__file__).resolve().parent
@@ -133,12 +134,16 @@ class Sequencer:
         return False, 0
 
 
-def upcoming_point(engine):
+def upcoming_entry(engine):
     beat = engine.input_beat
     position = engine.position
     if engine.aligned and beat is not None and beat[0] == FULL:
         position += 1
-    entry = engine.issued.get(position + 1)
+    return engine.issued.get(position + 1)
+
+
+def upcoming_point(engine):
+    entry = upcoming_entry(engine)
     if entry is None:
         return None
     return entry.point
@@ -541,10 +546,22 @@ def case_stall():
     return run.write(readback=state_readback(range(model.PORTS), [2, 7]))
 
 
+# The single-LSB point starts from a stored drift v of a quarter turn and
+# 7 degrees, which puts frame 1's LO of every port that close to the half
+# turn, opposite frame 0's. References of one LSB in both frames then cancel
+# to a w of one unit (L = 0), which no steady tone can give.
+SINGLE_LSB_INDEX = 7
+SINGLE_LSB_LEVEL = 3.0
+
+
+def single_lsb_state(source_port):
+    return [(state_address(source_port, SINGLE_LSB_INDEX, 1), 0x45000000)]
+
+
 def case_gain():
     gains = (0x1000,) * 4
     settings = common_settings(32, 0, source=2, gains=gains)
-    run = CaseRun("gain", setup_writes(settings))
+    run = CaseRun("gain", setup_writes(settings, single_lsb_state(2)))
 
     # Port 0 at 40 dB below full scale, port 1 near full scale, ports 2 and 3 at the nominal IF
     low = level_amplitude(-40.0)
@@ -569,12 +586,100 @@ def case_gain():
     while not sequencer.done():
         start, index = sequencer.drive(run.ready)
         run.cycle(feed.full(), start, index)
-    run.drain(feed)
+
+    # Step each reference up by 20 dB, with a quarter-turn jump, after the
+    # point's second frame. The weak w sets a small L, so the error of the
+    # strong frames overflows the left shift of e_n. Each port takes every
+    # weak level once, and the single-LSB point follows.
+    engine = run.engine
+    weak = [3.0, 8.0, 24.0, 70.0]
+    step_indices = [3, 4, 5, 6]
+    stepped = set()
+    plain_frame = source.frame
+
+    def step_frame():
+        entry = upcoming_entry(engine)
+        point = entry.point if entry is not None else None
+        if point is None or point.index not in step_indices + [SINGLE_LSB_INDEX]:
+            source.amplitudes[:] = amplitudes
+            clean.amplitudes[:] = amplitudes
+            return plain_frame()
+        for port in range(model.PORTS):
+            if point.index == SINGLE_LSB_INDEX:
+                level = SINGLE_LSB_LEVEL
+            else:
+                level = weak[(port + step_indices.index(point.index)) % len(weak)]
+                if entry.frame >= 2:
+                    level *= 10.0
+            if entry.frame >= 2 and (point.number, port) not in stepped:
+                stepped.add((point.number, port))
+                source.phases[2 * port] = (source.phases[2 * port] + 0.25) % 1.0
+                clean.phases[2 * port] = (clean.phases[2 * port] + 0.25) % 1.0
+            source.amplitudes[2 * port] = level
+            clean.amplitudes[2 * port] = level
+        samples = plain_frame()
+        if point.index == SINGLE_LSB_INDEX and entry.frame < 2:
+            for port in range(model.PORTS):
+                samples[2 * port] = 1
+        return samples
+
+    source.frame = step_frame
+    saturations = SaturationCounter(engine)
+    try:
+        sequencer = Sequencer(step_indices + [SINGLE_LSB_INDEX])
+        while not sequencer.done():
+            start, index = sequencer.drive(run.ready)
+            run.cycle(feed.full(), start, index)
+        run.drain(feed)
+    finally:
+        model.PortLoop.reference = saturations.original
+    saturations.report()
     readback = []
-    for index in (1, 2):
+    for index in [1, 2] + step_indices + [SINGLE_LSB_INDEX]:
         for port in range(model.PORTS):
             readback.append(state_address(port, index, 1))
     return run.write(readback=readback)
+
+
+class SaturationCounter:
+
+    def __init__(self, engine):
+        self.engine = engine
+        self.levels = defaultdict(set)
+        self.single_bits = defaultdict(set)
+        self.original = model.PortLoop.reference
+        counter = self
+
+        def counting_reference(loop, frame, y, registers):
+            previous = loop.previous_y
+            result = counter.original(loop, frame, y, registers)
+            if result is not None:
+                z = (y[0] + previous[0], y[1] + previous[1])
+                counter.note(loop, model.phase_error(z, loop.w))
+            return result
+
+        model.PortLoop.reference = counting_reference
+
+    def note(self, loop, error):
+        shift = model.NORMALIZED_POSITION - loop.leading
+        if shift <= 0 or abs(error << shift) < 1 << 31:
+            return
+        point = next(point for point in self.engine.points if point.loops is not None and loop in point.loops)
+        port = point.loops.index(loop)
+        self.levels[port].add(loop.leading)
+
+        # note overflows decided by one bit of e alone
+        magnitude = error if error >= 0 else ~error
+        excess = magnitude >> (loop.leading + 2)
+        if excess and excess & (excess - 1) == 0:
+            self.single_bits[port].add(excess.bit_length() - 1 + loop.leading + 2)
+
+    def report(self):
+        for port in range(model.PORTS):
+            levels = sorted(self.levels[port])
+            bits = sorted(self.single_bits[port])
+            print("  port %d: e_n saturated in the left shift at L = %s, by bit %s of e alone" % (port, levels, bits))
+            assert 0 in levels and len(levels) >= 4 and len(bits) >= 4
 
 
 def crest_words():

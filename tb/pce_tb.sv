@@ -1249,6 +1249,54 @@ module pce_tb;
     $display("traffic running, %0d records", records_done);
   endtask
 
+  // count cycles from a core reset release until seq_ready rises
+  task automatic time_core_reset(output longint unsigned cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    #200.0;
+    release_core_reset();
+    write_register(ADDR_CONTROL, 32'h1);
+    while (seq_ready !== 1'b1) begin
+      @(posedge clk_core);
+      if (core_cycle - core_release_cycle > CLEAR_CYCLES_MAX) begin
+        finish_fail($sformatf("seq_ready did not rise after a core reset with test_mode %0b", test_mode));
+      end
+    end
+    cycles = core_cycle - core_release_cycle;
+  endtask
+
+  // time a read raised at once after a register-port reset
+  task automatic time_csr_reset(input real take_ns, output realtime latency);
+    real phase;
+    realtime release_time;
+    int unsigned edges;
+
+    @(negedge clk_csr);
+    rst_csr_n = 1'b0;
+
+    // Release where the register edge due to take the read, take_ns later,
+    // comes 3 ns before a core edge, so that the crossing adds the same delay
+    // in every call.
+    edges = 0;
+    forever begin
+      @(posedge clk_csr);
+      phase = $realtime + take_ns - core_low_ns;
+      phase = phase - core_period_ns * $floor(phase / core_period_ns);
+      if (phase >= core_period_ns - 3.25 && phase < core_period_ns - 3.0) begin
+        break;
+      end
+      edges++;
+      if (edges > 4000) begin
+        finish_fail("no clk_csr edge at the clk_core phase needed to time a register-port reset");
+      end
+    end
+    #2.0;
+    rst_csr_n = 1'b1;
+    release_time = $realtime;
+    check_register(ADDR_ID, ID_VALUE);
+    latency = last_ack_time - release_time;
+  endtask
+
   // core reset run
   task automatic run_core_reset();
     logic [31:0] value;
@@ -1259,6 +1307,10 @@ module pce_tb;
     longint unsigned done_cycle;
     int covered;
     int repeated;
+    longint unsigned functional_cycles;
+    longint unsigned test_cycles;
+    realtime functional_latency;
+    realtime test_latency;
 
     watchdog_ns = 2.0e6;
     start_traffic(32'd7);
@@ -1371,6 +1423,30 @@ module pce_tb;
     spacing_check_on = 1'b1;
     wait_records(3, 4000);
     expect_true(last_point_number == 2, $sformatf("third record after core reset has point number %0d", last_point_number));
+
+    // resets with test_mode high skip the two synchronizer stages
+    $display("resets with test_mode high");
+    sequencer_on = 1'b0;
+    spacing_check_on = 1'b0;
+    time_core_reset(functional_cycles);
+    test_mode = 1'b1;
+    write_register(ADDR_LOCK_THRESHOLD, 32'h1234_5678);
+    time_core_reset(test_cycles);
+    check_register(ADDR_LOCK_THRESHOLD, LOCK_THRESHOLD_RESET);
+    $display("seq_ready rose %0d cycles after a core reset, %0d with test_mode high", functional_cycles, test_cycles);
+    expect_true(functional_cycles - test_cycles == 2,
+                $sformatf("seq_ready rose %0d cycles after a core reset with test_mode high, expected %0d",
+                          test_cycles, functional_cycles - 2));
+    test_mode = 1'b0;
+    time_csr_reset(60.0, functional_latency);
+    test_mode = 1'b1;
+    time_csr_reset(20.0, test_latency);
+    test_mode = 1'b0;
+    $display("first read acknowledged %0.1f ns after a register-port reset, %0.1f ns with test_mode high",
+             functional_latency, test_latency);
+    expect_true(functional_latency - test_latency > 39.0 && functional_latency - test_latency < 41.0,
+                $sformatf("first read acknowledged %0.1f ns after a register-port reset with test_mode high, expected %0.1f ns",
+                          test_latency, functional_latency - 40.0));
   endtask
 
   // register port reset run
