@@ -24,9 +24,9 @@ export CORNERS = slow fast
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT = $(PCE_ROOT)/flow/synth.tcl
+export SYNTH_WRAPPED_ADDERS = BRENT_KUNG
 export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_sdfbbp_1
 
@@ -48,11 +48,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PCE_ROOT)/flow/scan_stitch.tcl
 export PCE_SCAN_CORE_CHAINS = 8
 export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(PCE_ROOT)/flow/place_repair.tcl
+export PCE_PLACE_SETUP_MARGIN ?= 0.1
+export PCE_PLACE_REPAIR_TNS ?= 10
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PCE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PCE_ROOT)/flow/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -3,7 +3,7 @@
 PCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PCE_BUILD ?= $(PCE_ROOT)/build/flow
 PCE_TRIM_BUILD ?= $(PCE_ROOT)/build/flow_trim
-PCE_CORES ?= 8
+PCE_CORES ?= $(or $(NUM_CORES),8)
 PCE_RESULTS = results/ihp-sg13g2/pce/base
 
 PCE_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -23,11 +23,11 @@ digest = mkdir -p $(dir $(1)) && { cat $(2) | sha256sum; echo "$(3)"; } > $(1).n
   { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 
 PCE_RTL_FILES = $(or $(PCE_RTL),$(shell cd $(PCE_ROOT) && python3 -c "import json; print(' '.join('$(PCE_ROOT)/' + f for f in json.load(open('design.json'))['files']))" 2>/dev/null))
-PCE_SYNTH_INPUTS = $(PCE_RTL_FILES) $(PCE_ROOT)/constraints/pce_func.sdc $(PCE_ROOT)/flow/config.mk
+PCE_SYNTH_INPUTS = $(PCE_RTL_FILES) $(PCE_ROOT)/constraints/pce_func.sdc $(PCE_ROOT)/flow/config.mk $(PCE_ROOT)/flow/synth.tcl
 PCE_FLOORPLAN_INPUTS = $(PCE_ROOT)/floorplan/outline.py $(PCE_ROOT)/floorplan/macros.tcl $(PCE_ROOT)/floorplan/pins.tcl \
   $(PCE_ROOT)/floorplan/pdn.tcl $(PCE_ROOT)/flow/scan_replace.tcl $(PCE_ROOT)/flow/tracks.tcl $(PCE_ROOT)/flow/fastroute.tcl \
   $(PCE_ROOT)/flow/config.mk
-PCE_PLACE_INPUTS = $(PCE_ROOT)/flow/scan_stitch.tcl $(PCE_ROOT)/flow/config.mk
+PCE_PLACE_INPUTS = $(PCE_ROOT)/flow/scan_stitch.tcl $(PCE_ROOT)/flow/place_repair.tcl $(PCE_ROOT)/flow/config.mk
 
 .PHONY: synth floorplan place place-trim pce-force
 pce-force:
@@ -86,7 +86,7 @@ $(PCE_TRIM_BUILD)/place.done: $(PCE_TRIM_BUILD)/stamps/place.sha
 PCE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
-.PHONY: ci-flow-checks check-floorplan check-floorplan-trim
+.PHONY: ci-flow-checks check-floorplan check-floorplan-trim signoff-early
 ci-flow-checks:
 	PCE_DATABASE=$(PCE_BUILD)/$(PCE_RESULTS)/3_3_place_gp.odb PCE_SDC=$(PCE_ROOT)/constraints/pce_func.sdc \
 	  PCE_LIBS="$(PCE_SLOW_LIBS)" openroad -exit -no_init -no_splash -threads $(PCE_CORES) $(PCE_ROOT)/scripts/ci_flow_checks.tcl
@@ -96,6 +96,11 @@ check-floorplan:
 
 check-floorplan-trim:
 	python3 $(PCE_ROOT)/scripts/check_floorplan.py $(PCE_TRIM_BUILD) --revision trim --cell-area $(PCE_BUILD)/cell_area.txt
+
+# Constraints and taps of the placed design in every mode and corner
+signoff-early:
+	cd $(PCE_ROOT) && $(or $(SIGNOFF),signoff) run signoff/pce.toml --early $(PCE_BUILD)/$(PCE_RESULTS)/3_place.odb \
+	  --out $(PCE_ROOT)/build/signoff/early
 
 # Timing report and pictures of the placed design
 PCE_FAST_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

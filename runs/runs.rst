@@ -1,0 +1,102 @@
+Runs
+====
+
+Every run of the flow that decided something, with its record. Timing is at
+the slow corner with OCV and uncertainty (hold over both corners), on
+placement parasitics and ideal clocks unless the stage says otherwise. Area
+is the synthesized standard-cell area S without the synthesis buffers, and
+the utilization of the core by cells and macros at the last stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, under its record's title
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+   * - First placement of the base outline
+     - b15578f
+     - detailed placement
+     - -4.413
+     - -1967.7
+     - -0.186
+     - not run
+     - not run
+     - 1,383,427 um2, 68.6%
+   * - the same, trimmed outline
+     - b15578f
+     - detailed placement
+     - -4.218
+     - -2139.1
+     - -0.252
+     - not run
+     - not run
+     - 1,383,427 um2, 74.2%
+   * - Trial clock tree and global route of the first placement
+     - b15578f
+     - global route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 45
+     - not run
+     - 1,383,427 um2
+   * - ABC scripts and adder mapping at placement, ``ABC_AREA = 1``
+     - 33c975a
+     - detailed placement
+     - -3.141
+     - -1684.8
+     - -0.168
+     - not run
+     - not run
+     - 1,282,505 um2, 70%
+   * - the same, ``ABC_AREA = 0``
+     - 33c975a
+     - detailed placement
+     - -4.889
+     - -1800.1
+     - -0.117
+     - not run
+     - not run
+     - 1,359,016 um2, 69%
+   * - the same, wrapped operators with Han-Carlson adders
+     - 33c975a
+     - placement resizer, stopped
+     - -4.369
+     - -844.0
+     - not reported
+     - not run
+     - not run
+     - 1,453,529 um2
+   * - Placement of the pipelined RTL
+     - 814ba1d
+     - detailed placement
+     - -0.007
+     - -0.013
+     - -0.131
+     - not run
+     - not run
+     - 1,314,952 um2, 67%
+   * - Placement with wrapped operators and setup repair
+     - 0067c56
+     - detailed placement
+     - +0.022
+     - 0
+     - -0.087
+     - not run
+     - not run
+     - 1,397,687 um2, 66%
+   * - the same, trimmed outline
+     - 0067c56
+     - detailed placement
+     - -0.127
+     - -0.427
+     - -0.105
+     - not run
+     - not run
+     - 1,397,687 um2, 71.7%
