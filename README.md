@@ -27,7 +27,7 @@ Commit 0067c56 carries the same RTL as 814ba1d.
 | hold, both corners | -0.087 ns with ideal clocks, at SRAM inputs | open until the clock tree (design review R13) | runs/place-wrapped.rst |
 | planned size: at most 96,000 logic cells in the synthesized netlist | 89,429 | met | runs/place-wrapped.rst |
 | register clock 50 MHz, scan shift 20 MHz | constrained and checked by `signoff --early`, not yet timed on a tree | open | `make signoff-early` |
-| full scan, nine chains | 9,372 of 9,373 flops shifted on the first placement; the stitch fix is not yet seen by `make scan-check` on a committed run | open | `make scan-check` on runs/place-base.rst |
+| full scan, nine chains | all 9,741 flops on nine chains, every chain shifts at its traced length | met at placement | `make scan-check` on the placement of runs/place-pipelined.rst |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan and supply checks pass | met at placement | `make check-floorplan`, `make ci-flow-checks` |
 | static IR drop within 3% per rail | not analysed | open | |
 | outline about 1.6:1 at 47% starting utilization | 47% by the plan's definition on the trial outline, to be fixed at RTL freeze | open | runs/place-wrapped.rst |
