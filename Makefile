@@ -26,7 +26,7 @@ lint:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	$(SIGNOFF) run signoff/pce.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/pce.toml --only lock,design,bench,mutants,coverage
 
 include flow/flow.mk
 include tests/checks.mk

@@ -65,7 +65,7 @@ Verilator. Other targets:
 | target | what it does |
 |---|---|
 | `make cases` | regenerates the bench cases from the reference model |
-| `make signoff-ci` | `signoff` groups that need only the sources: lock, design, bench, mutants |
+| `make signoff-ci` | `signoff` groups that need only the sources: lock, design, bench, mutants, coverage |
 | `make synth`, `make floorplan`, `make place`, `make place-trim` | the flow stages, base and trimmed outline |
 | `make ci-flow-checks`, `make check-floorplan`, `make signoff-early` | the checks CI runs on the placed design |
 | `make scan-check`, `make xcheck` | scan shift through every chain, four-state reset check |
