@@ -20,7 +20,7 @@ The synthesized netlist is about three times the planned size, so the outline
 computed from it is much larger than the plan's, and the logic between the
 registers is too deep for the 8.695 ns clock in several units. Placement
 itself is legal and the floorplan holds to the plan, but the slow-corner
-setup slack is ten times the milestone's 0.43 ns.
+setup slack is ten times the placement target of 0.43 ns (5% of the period).
 
 Figures
 -------

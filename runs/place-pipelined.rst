@@ -79,7 +79,7 @@ specification (design review R13) is meant to cover after the clock tree.
 What is open
 ------------
 
-The milestone of -0.43 ns is met with a margin of 0.42 ns. The logic-cell
+The placement target of -0.43 ns (5% of the period) is met with a margin of 0.42 ns. The logic-cell
 count is above the 96,000 that the locked ``cells`` setting allows the
 synthesized netlist. No clock tree, routing or extraction was run, so the
 figures rest on ideal clocks and placement parasitics.

@@ -171,7 +171,7 @@ What failed or went unchecked
 -----------------------------
 
 The lock check was not applicable in the clone, since its locked copy lies
-outside the repository. The trimmed outline meets the milestone but not zero
+outside the repository. The trimmed outline meets the placement target but not zero
 slack (-0.127 ns). The placement check of ``signoff --early`` is not
 applicable to a placed database before the tree. No clock tree, routing or
 extraction is in these figures, so they rest on ideal clocks and placement

@@ -22,8 +22,8 @@ Commit 0067c56 carries the same RTL as 814ba1d.
 | 4 samples per cycle in the sustained workload | 4.000 | met | bench `workload`, `signoff --only bench`, commit 640767b |
 | last sample to last record beat within 17 cycles, the same for every point | 16 cycles for every point and valid pattern | met | bench `workload` and `sparse`, commit 640767b |
 | correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | met | every bench run, commit 640767b |
-| core clock 115 MHz (8.695 ns), placement milestone -0.43 ns | WNS +0.022 ns, TNS 0 | met at placement | runs/place-wrapped.rst, commit 0067c56 |
-| trimmed outline at placement | WNS -0.127 ns, TNS -0.427 ns | within the milestone | runs/place-wrapped.rst |
+| core clock 115 MHz (8.695 ns), placement target of 5% of the period (-0.43 ns) | WNS +0.022 ns, TNS 0 | met at placement | runs/place-wrapped.rst, commit 0067c56 |
+| trimmed outline at placement | WNS -0.127 ns, TNS -0.427 ns | within the placement target | runs/place-wrapped.rst |
 | hold, both corners | -0.087 ns with ideal clocks, at SRAM inputs | open until the clock tree (design review R13) | runs/place-wrapped.rst |
 | planned size: at most 96,000 logic cells in the synthesized netlist | 89,429 | met | runs/place-wrapped.rst |
 | register clock 50 MHz, scan shift 20 MHz | constrained and checked by `signoff --early`, not yet timed on a tree | open | `make signoff-early` |
