@@ -64,8 +64,10 @@ names the bench run (``+test=NAME``), model study or flow run that covers it.
        a pending write-back in the single-port memory.
      - high
      - State accesses are refused while enabled or while ``STATE_BUSY`` is set.
-     - ``registers`` (first register cycle after a core reset, right after a
-       disable)
+     - ``registers`` (first register cycle after a core reset, refused
+       during the clear; right after a disable, where an access through the
+       register port arrives after the write-back has ended, so only the
+       outcome is checked)
    * - R8
      - NCO interpolation passed 16-bit full scale near the crest and wrapped.
      - high
