@@ -189,8 +189,8 @@ beats are counted whether or not the engine is aligned, and empty beats are
 ignored even with ``west_frame`` set. Each beat takes effect at the edge after
 the one that sampled it: a partial beat or a misplaced mark sampled at edge E
 drops alignment, drops points and frees buffers at edge E + 1, and
-``seq_ready`` after E + 1 shows the result. The ADC may
-set ``west_frame`` on every beat 0, or only now and then.
+``seq_ready`` after E + 1 shows the result. The ADC may set ``west_frame`` on
+every beat 0, or only now and then.
 
 The NCO reads its table ahead of the samples. When a full beat is accepted
 while aligned, the engine issues the LO for the beat four beats later in the
@@ -201,15 +201,14 @@ one that sampled the accepted beat. A *frame issue* is the issue of beat 0 of a
 frame. All lane phases of a frame are fixed at its frame issue.
 
 When alignment is lost, beats already issued but not yet received are lost
-too. A running point keeps counting its frames by frame issue, so frames lost
-this way are part of its dwell and contribute no samples.
+too, and the running point is dropped (see Points on the sequencer port).
 
 Points on the sequencer port
 ----------------------------
 
 A point is queued at the edge where ``seq_point_start`` and ``seq_ready`` are
 both high, the *accept edge* t_a. ``seq_freq_index`` is sampled at the same
-edge. The engine holds one queued point and one running point.
+edge. The engine holds one queued or armed point and one running point.
 
 ``seq_ready`` is a register. After each edge it is high when all of these
 hold after that edge, so it is low after an accept edge:
@@ -228,10 +227,10 @@ of these:
 - one of the two record buffers is free to reserve for it.
 
 It starts with the frame of the second frame issue after x, which is its
-frame 0, and runs for ``DWELL`` frame issues. Back-to-back points therefore lose no frame.
-At ``LANES = 4`` a frame takes two cycles at full rate, so the shortest dwell
-of 16 frames (32 cycles) leaves room to queue the next point once ``seq_ready``
-rises.
+frame 0, and runs for ``DWELL`` frame issues. Back-to-back points therefore
+lose no frame. At ``LANES = 4`` a frame takes two cycles at full rate, so the
+shortest dwell of 16 frames (32 cycles) leaves room to queue the next point
+once ``seq_ready`` rises.
 
 The write-back of a point is pending after its last frame issue edge and
 after edges up to T + 8, where T is the edge that sampled its last sample
