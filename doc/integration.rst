@@ -48,5 +48,9 @@ Software
 
 After reset, load the 256 NCO table words, set the loop gains, drift
 settings, dwell and frequency words, and then set ``CONTROL.ENABLE``. The
+loop-gain study (runs/gain-study.rst) found ``KP`` 3 to 6 with ``KI`` 8 to 11
+stable from -0.5 to -46 dBFS. The bench runs use ``LOOP_GAINS`` = 0x0904 and
+``LOCK_THRESHOLD`` = 0x08000000, because the reset threshold lets the lock
+flag flicker below about -30 dBFS. The
 ADC must mark receiver 0 with ``west_frame`` at least after every reset and
 resynchronize command.
