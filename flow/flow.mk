@@ -28,14 +28,21 @@ PCE_FLOORPLAN_INPUTS = $(PCE_ROOT)/floorplan/outline.py $(PCE_ROOT)/floorplan/ma
   $(PCE_ROOT)/floorplan/pdn.tcl $(PCE_ROOT)/flow/scan_replace.tcl $(PCE_ROOT)/flow/tracks.tcl $(PCE_ROOT)/flow/fastroute.tcl \
   $(PCE_ROOT)/flow/config.mk
 PCE_PLACE_INPUTS = $(PCE_ROOT)/flow/scan_stitch.tcl $(PCE_ROOT)/flow/place_repair.tcl $(PCE_ROOT)/flow/config.mk
+PCE_CTS_INPUTS = $(PCE_ROOT)/flow/cts_pre.tcl $(PCE_ROOT)/flow/cts_post.tcl $(PCE_ROOT)/constraints/pce_func.sdc \
+  $(PCE_ROOT)/flow/config.mk
+PCE_ROUTE_INPUTS = $(PCE_ROOT)/flow/config.mk
+PCE_FINISH_INPUTS = $(PCE_ROOT)/flow/config.mk
 
-.PHONY: synth floorplan place place-trim pce-force
+.PHONY: synth floorplan place place-trim cts route finish pce-force
 pce-force:
 
 synth: $(PCE_BUILD)/synth.done
 floorplan: $(PCE_BUILD)/floorplan.done
 place: $(PCE_BUILD)/place.done
 place-trim: $(PCE_TRIM_BUILD)/place.done
+cts: $(PCE_BUILD)/cts.done
+route: $(PCE_BUILD)/route.done
+finish: $(PCE_BUILD)/finish.done
 
 # Synthesize, then count cells by module and measure S without the synthesis buffers
 $(PCE_BUILD)/stamps/synth.sha: pce-force
@@ -68,6 +75,32 @@ $(PCE_BUILD)/place.done: $(PCE_BUILD)/stamps/place.sha
 	$(call orfs,$(PCE_BUILD),do-place)
 	touch $@
 
+# Build the clock tree with the SRAM clocks taken early, re-read the constraints and repair setup and hold
+$(PCE_BUILD)/stamps/cts.sha: $(PCE_BUILD)/place.done pce-force
+	@$(call digest,$@,$(PCE_CTS_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/3_place.odb $(PCE_BUILD)/$(PCE_RESULTS)/3_place.sdc,)
+
+$(PCE_BUILD)/cts.done: $(PCE_BUILD)/stamps/cts.sha
+	$(call orfs,$(PCE_BUILD),do-cts)
+	touch $@
+
+# Route globally with repair and antenna repair, then in detail.
+# The layer adjustments come from flow/fastroute.tcl, which the floorplan step stores in the database,
+# so a FASTROUTE_TCL given at this stage changes nothing.
+$(PCE_BUILD)/stamps/route.sha: $(PCE_BUILD)/cts.done pce-force
+	@$(call digest,$@,$(PCE_ROUTE_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/4_cts.odb $(PCE_BUILD)/$(PCE_RESULTS)/4_cts.sdc,)
+
+$(PCE_BUILD)/route.done: $(PCE_BUILD)/stamps/route.sha
+	$(call orfs,$(PCE_BUILD),do-5_1_grt do-5_2_route)
+	touch $@
+
+# Place plain fill cells, then write the final database, parasitics, report and GDS
+$(PCE_BUILD)/stamps/finish.sha: $(PCE_BUILD)/route.done pce-force
+	@$(call digest,$@,$(PCE_FINISH_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/5_2_route.odb $(PCE_BUILD)/$(PCE_RESULTS)/5_1_grt.sdc,)
+
+$(PCE_BUILD)/finish.done: $(PCE_BUILD)/stamps/finish.sha
+	$(call orfs,$(PCE_BUILD),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	touch $@
+
 # Trimmed outline: the base netlist in the outline with the strip taken off the north edge
 $(PCE_TRIM_BUILD)/stamps/place.sha: $(PCE_BUILD)/synth.done pce-force
 	@$(call digest,$@,$(PCE_FLOORPLAN_INPUTS) $(PCE_PLACE_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/1_2_yosys.v $(PCE_BUILD)/cell_area.txt,$(PCE_OUTLINE))
@@ -91,8 +124,10 @@ ci-flow-checks:
 	PCE_DATABASE=$(PCE_BUILD)/$(PCE_RESULTS)/3_3_place_gp.odb PCE_SDC=$(PCE_ROOT)/constraints/pce_func.sdc \
 	  PCE_LIBS="$(PCE_SLOW_LIBS)" openroad -exit -no_init -no_splash -threads $(PCE_CORES) $(PCE_ROOT)/scripts/ci_flow_checks.tcl
 
+FLOORPLAN_DATABASE ?= $(PCE_RESULTS)/3_place.odb
+
 check-floorplan:
-	python3 $(PCE_ROOT)/scripts/check_floorplan.py $(PCE_BUILD)
+	python3 $(PCE_ROOT)/scripts/check_floorplan.py $(PCE_BUILD) --database $(FLOORPLAN_DATABASE)
 
 check-floorplan-trim:
 	python3 $(PCE_ROOT)/scripts/check_floorplan.py $(PCE_TRIM_BUILD) --revision trim --cell-area $(PCE_BUILD)/cell_area.txt

@@ -100,3 +100,12 @@ the utilization of the core by cells and macros at the last stage reached.
      - not run
      - not run
      - 1,397,687 um2, 71.7%
+   * - Trial clock tree and route of the pipelined placement
+     - 814ba1d
+     - GDS, every timing repair skipped
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 router markers, signoff routing clean
+     - 1,314,952 um2, 70%

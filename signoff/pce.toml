@@ -2,10 +2,14 @@
 include = "signoff/pce.limits.toml"
 design = "design.json"
 
+# Flow build folder (-D flow=build/NAME judges another run)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/pce/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pce/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pce/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/pce/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/pce/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/pce/base/6_final.gds"
 
 [[mode]]
 name = "func"

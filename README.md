@@ -8,7 +8,7 @@ four ports phase-coherent with one tracking loop per port and a common drift
 term from the source port. Records leave on a 64-bit valid/ready link. It is
 one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Placement density of the base revision](runs/place-wrapped.png)
+![Trial routed layout of the base revision](runs/route-pipelined.png)
 
 ## Targets and results
 
@@ -29,7 +29,8 @@ Commit 0067c56 carries the same RTL as 814ba1d.
 | register clock 50 MHz, scan shift 20 MHz | constrained and checked by `signoff --early`, not yet timed on a tree | open | `make signoff-early` |
 | full scan, nine chains | all 9,741 flops on nine chains, every chain shifts at its traced length | met at placement | `make scan-check` on the placement of runs/place-pipelined.rst |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan and supply checks pass | met at placement | `make check-floorplan`, `make ci-flow-checks` |
-| static IR drop within 3% per rail | not analysed | open | |
+| routing | trial route without timing repair: 0 overflow, 0 router violations, 0 opens, 0 shorts, 0 antenna faults (`signoff --only placement,macros,grid,routing,antenna`) | met on the trial | runs/route-pipelined.rst, placement of 814ba1d |
+| static IR drop within 3% per rail | flow estimate on the trial route: 8.14% on VDD, 10.84% on VSS | missed, grid to be reworked | runs/route-pipelined.rst |
 | outline about 1.6:1 at 47% starting utilization | 47% by the plan's definition on the trial outline, to be fixed at RTL freeze | open | runs/place-wrapped.rst |
 | both revisions signed off, three edges' pins unchanged | not run | open | |
 
@@ -38,8 +39,8 @@ mutants and 20 of 20 in control logic, and the runs cover 98.9% of the RTL's
 lines and 97.8% of its branches (`signoff --only mutants,coverage`, commit
 640767b). CI (`.ci/run`) took 23.4 minutes at eight threads.
 
-The design is not signed off. No `signoff run` in full has been made, because
-the first routed database is still to come. Every check that is open stands
+The design is not signed off. No `signoff run` in full has been made: the only
+routed database so far is a trial that skipped every timing repair. Every check that is open stands
 in `signoff/pending` with its figure or reason.
 
 ## Size
@@ -66,7 +67,9 @@ Verilator. Other targets:
 |---|---|
 | `make cases` | regenerates the bench cases from the reference model |
 | `make signoff-ci` | `signoff` groups that need only the sources: lock, design, bench, mutants, coverage |
-| `make synth`, `make floorplan`, `make place`, `make place-trim` | the flow stages, base and trimmed outline |
+| `make synth`, `make floorplan`, `make place`, `make place-trim` | the flow stages through placement, base and trimmed outline |
+| `make cts`, `make route`, `make finish` | clock tree with the early SRAM clocks, global and detailed route, fill and GDS |
+| `make signoff` | rebuilds through GDS, then runs `signoff` in full, the scan shift check, the reset check and the floorplan check |
 | `make ci-flow-checks`, `make check-floorplan`, `make signoff-early` | the checks CI runs on the placed design |
 | `make scan-check`, `make xcheck` | scan shift through every chain, four-state reset check |
 
