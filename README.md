@@ -14,8 +14,8 @@ one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
 Figures are from the commit and run named in each row. Timing is at the slow
 corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, with
-ideal clocks and placement parasitics, because no routed database exists yet.
-Commit 0067c56 carries the same RTL as 814ba1d.
+ideal clocks and placement parasitics, because no routed database with timing
+repair exists yet. Commit 0067c56 carries the same RTL as 814ba1d.
 
 | target (specification) | result | status | from |
 |---|---|---|---|
@@ -40,8 +40,8 @@ lines and 97.8% of its branches (`signoff --only mutants,coverage`, commit
 640767b). CI (`.ci/run`) took 23.4 minutes at eight threads.
 
 The design is not signed off. No `signoff run` in full has been made: the only
-routed database so far is a trial that skipped every timing repair. Every check that is open stands
-in `signoff/pending` with its figure or reason.
+routed database so far is a trial that skipped every timing repair. Every
+check that is open stands in `signoff/pending` with its figure or reason.
 
 ## Size
 
