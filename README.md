@@ -37,7 +37,8 @@ repair exists yet. Commit 0067c56 carries the same RTL as 814ba1d.
 Verification: all eleven bench runs pass, the mutation check catches 30 of 30
 mutants and 20 of 20 in control logic, and the runs cover 98.9% of the RTL's
 lines and 97.8% of its branches (`signoff --only mutants,coverage`, commit
-640767b). CI (`.ci/run`) took 23.4 minutes at eight threads.
+640767b). CI (`.ci/run`) passed in 26.3 minutes at eight threads on a clean
+clone of commit f10c9f3.
 
 The design is not signed off. No `signoff run` in full has been made: the only
 routed database so far is a trial that skipped every timing repair. Every
