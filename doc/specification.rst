@@ -212,6 +212,12 @@ exceed 32,000, ``LANES`` stays 4 and the planned size is corrected to the
 measured count. The RTL builds ``LANES`` of 2 and 4, the values that divide a
 frame into whole beats. The trial count by unit is in runs/.
 
+The RTL is frozen at its state in commit 814ba1d. Its synthesized netlist has
+89,429 logic cells and 9,745 flip-flops, and a standard-cell area S of
+1,397,687 um2 without the synthesis buffers; the outline below follows from S.
+A later RTL change needs a reason from a report, a review finding or a failing
+test, and moves the outline only if the plan's definition is applied again.
+
 Floorplan
 ---------
 
@@ -231,8 +237,15 @@ Starting utilization is the standard-cell area S of the synthesized netlist
 macro area. The eight macros cover 798,364 um2, so at 47% the core area is
 798,364 + S / 0.47 um2, at 1.6:1. The gap between each state SRAM pair is the
 core width less 1,568.96 um, and takes the ``csr_``, ``scan_``, clock and
-reset pins at the south and the ``seq_`` pins at the north. The outline is
-fixed at RTL freeze from the measured S.
+reset pins at the south and the ``seq_`` pins at the north.
+
+The outline is fixed at RTL freeze from the frozen netlist's S of 1,397,687
+um2: a core of 798,364 + S / 0.47 = 3,772,166 um2 at 1.6:1 gives 2,456.64 x
+1,534.68 um on the rows' and tracks' grid (3,770,156 um2, 47.03% by the
+definition above), and a die of 2,476.80 x 1,557.36 um (3,857,269 um2) with
+the 10.08 um and 11.34 um margins that hold the core ring. The trimmed
+revision takes 124.74 um, 8% of the base die height on the row grid, off the
+north: its die is 2,476.80 x 1,432.62 um.
 
 West and east pins stay between the top of the south state SRAMs and 0.69 of
 the base height, which keeps them out of the northern quarter of both
@@ -243,8 +256,12 @@ that band.
 The SRAM obstructions cover Metal1 to Metal4, so only Metal5 crosses them and
 vertical traffic uses the gaps and the middle band. The power grid has Metal1
 rails, Metal5 horizontal stripes that also cross every SRAM to reach its
-Metal4 supply pins, and TopMetal1 vertical stripes that are the block's supply
-pins. TopMetal2 belongs to the chip. Signals stay on Metal1 to Metal5.
+Metal4 supply pins, TopMetal1 vertical stripes every 37.8 um for each net,
+and a core ring on Metal5 and TopMetal1 that every rail reaches. The TopMetal1
+stripes and ring are the block's supply pins. Since the rails and the Metal5
+stripes run the same way, the rails are fed only where a TopMetal1 stripe or
+the ring crosses them, and the stripe pitch sets the drop. TopMetal2 belongs
+to the chip. Signals stay on Metal1 to Metal5.
 
 The floorplan, pin placement and power grid are scripts that find macros and
 pins by query and take the outline as input. The trimmed revision runs them

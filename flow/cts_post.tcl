@@ -91,7 +91,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PCE_SDC_FILE)
 estimate_parasitics -placement
 
-# Repair setup and hold against the built tree
+# Repair setup and hold against the built tree. Setup keeps 0.2 ns in hand here, because the trial
+# clock tree repaired to +0.001 ns at placement parasitics and global-route parasitics read worse;
+# the route stage then repairs to zero. Only this stage's process sees the changed margin.
+set ::env(SETUP_SLACK_MARGIN) 0.2
 repair_timing_helper
 detailed_placement
 check_placement -verbose

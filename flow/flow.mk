@@ -9,9 +9,14 @@ PCE_RESULTS = results/ihp-sg13g2/pce/base
 PCE_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 
-# Outline: the measured cell area until RTL freeze, then an explicit base core such as --core 1686.24 1054.62
-PCE_OUTLINE ?=
+# Outline: fixed at RTL freeze. The plan's definition (47% starting utilization at 1.6:1) gives this base
+# core from the frozen netlist's cell area, S = 1,397,687 um2; --cell-area instead derives it from a new netlist.
+PCE_OUTLINE ?= --core 2456.64 1534.68
 PCE_OUTLINE_ARGS = $(if $(PCE_OUTLINE),$(PCE_OUTLINE),--cell-area $$(cat $(PCE_BUILD)/cell_area.txt))
+
+# Revision: base, or trim for the outline with the strip taken off the north edge (PCE_REVISION=trim with its own PCE_BUILD)
+PCE_REVISION ?= base
+PCE_REVISION_ARG = $(if $(filter trim,$(PCE_REVISION)),--trim)
 
 # Run a list of ORFS steps in one build folder
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PCE_ROOT)/flow/config.mk \
@@ -33,13 +38,12 @@ PCE_CTS_INPUTS = $(PCE_ROOT)/flow/cts_pre.tcl $(PCE_ROOT)/flow/cts_post.tcl $(PC
 PCE_ROUTE_INPUTS = $(PCE_ROOT)/flow/config.mk
 PCE_FINISH_INPUTS = $(PCE_ROOT)/flow/config.mk
 
-.PHONY: synth floorplan place place-trim cts route finish pce-force
+.PHONY: synth floorplan place cts route finish pce-force
 pce-force:
 
 synth: $(PCE_BUILD)/synth.done
 floorplan: $(PCE_BUILD)/floorplan.done
 place: $(PCE_BUILD)/place.done
-place-trim: $(PCE_TRIM_BUILD)/place.done
 cts: $(PCE_BUILD)/cts.done
 route: $(PCE_BUILD)/route.done
 finish: $(PCE_BUILD)/finish.done
@@ -58,11 +62,11 @@ $(PCE_BUILD)/synth.done: $(PCE_BUILD)/stamps/synth.sha
 
 # Floorplan, macros, pins, scan replacement and power grid from the outline
 $(PCE_BUILD)/stamps/floorplan.sha: $(PCE_BUILD)/synth.done pce-force
-	@$(call digest,$@,$(PCE_FLOORPLAN_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/1_2_yosys.v $(PCE_BUILD)/cell_area.txt,$(PCE_OUTLINE))
+	@$(call digest,$@,$(PCE_FLOORPLAN_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/1_2_yosys.v $(PCE_BUILD)/cell_area.txt,$(PCE_OUTLINE)$(if $(PCE_REVISION_ARG), $(PCE_REVISION_ARG)))
 
 $(PCE_BUILD)/floorplan.done: $(PCE_BUILD)/stamps/floorplan.sha
 	mkdir -p $(PCE_BUILD)/floorplan
-	python3 $(PCE_ROOT)/floorplan/outline.py $(PCE_OUTLINE_ARGS) --tcl $(PCE_BUILD)/floorplan/geometry.tcl \
+	python3 $(PCE_ROOT)/floorplan/outline.py $(PCE_OUTLINE_ARGS) $(PCE_REVISION_ARG) --tcl $(PCE_BUILD)/floorplan/geometry.tcl \
 	  --make $(PCE_BUILD)/floorplan/outline.mk --json $(PCE_BUILD)/floorplan/geometry.json
 	$(call orfs,$(PCE_BUILD),do-floorplan)
 	touch $@
@@ -101,19 +105,10 @@ $(PCE_BUILD)/finish.done: $(PCE_BUILD)/stamps/finish.sha
 	$(call orfs,$(PCE_BUILD),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 	touch $@
 
-# Trimmed outline: the base netlist in the outline with the strip taken off the north edge
-$(PCE_TRIM_BUILD)/stamps/place.sha: $(PCE_BUILD)/synth.done pce-force
-	@$(call digest,$@,$(PCE_FLOORPLAN_INPUTS) $(PCE_PLACE_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/1_2_yosys.v $(PCE_BUILD)/cell_area.txt,$(PCE_OUTLINE))
-
-$(PCE_TRIM_BUILD)/place.done: $(PCE_TRIM_BUILD)/stamps/place.sha
-	mkdir -p $(PCE_TRIM_BUILD)/floorplan $(PCE_TRIM_BUILD)/$(PCE_RESULTS)
-	cp $(PCE_BUILD)/$(PCE_RESULTS)/1_synth.odb $(PCE_BUILD)/$(PCE_RESULTS)/1_synth.sdc $(PCE_BUILD)/$(PCE_RESULTS)/1_2_yosys.v \
-	  $(PCE_TRIM_BUILD)/$(PCE_RESULTS)/
-	cp $(PCE_BUILD)/synchronizers.txt $(PCE_TRIM_BUILD)/
-	python3 $(PCE_ROOT)/floorplan/outline.py $(PCE_OUTLINE_ARGS) --trim --tcl $(PCE_TRIM_BUILD)/floorplan/geometry.tcl \
-	  --make $(PCE_TRIM_BUILD)/floorplan/outline.mk --json $(PCE_TRIM_BUILD)/floorplan/geometry.json
-	$(call orfs,$(PCE_TRIM_BUILD),do-floorplan do-place)
-	touch $@
+# Trimmed outline: every stage of the same flow in its own build folder, e.g. make route-trim
+.PHONY: synth-trim floorplan-trim place-trim cts-trim route-trim finish-trim
+synth-trim floorplan-trim place-trim cts-trim route-trim finish-trim:
+	$(MAKE) --no-print-directory -C $(PCE_ROOT) $(@:-trim=) PCE_BUILD=$(PCE_TRIM_BUILD) PCE_REVISION=trim
 
 # Checks of the placed design
 PCE_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -33,3 +33,25 @@ reason = "scan flops and chains are stitched after placement; the RTL declares t
 
 [power]
 workload = "test=workload"
+
+# Register port crossings (interface specification, register handshake)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_front.request_level", "u_csr.u_register_file.acknowledge_level"]
+reason = "four-phase handshake levels, each into a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+modes = ["func"]
+reason = "the register reset also clears the core side of the register port through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_front.request_address", "u_csr.u_front.request_write", "u_csr.u_front.request_write_data"]
+reason = "held from the request level's rise to the acknowledge; the core reads them only once the synchronized request level is high (assertion in pce_csr_front)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_register_file.response_read_data", "u_csr.u_register_file.response_error"]
+reason = "held from the acknowledge level's rise to the next request; the register port takes them only once the synchronized acknowledge level is high"
