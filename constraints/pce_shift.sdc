@@ -21,6 +21,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_enable]
 # Test mode bypasses the reset synchronizers, so the reset pins reach the flops directly while shifting.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while it shifts, so no reset edge is timed in this mode; the
+# functional mode times them.
+set_case_analysis 1 [get_ports {rst_core_n rst_csr_n}]
 
 # Port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -54,10 +57,12 @@ set_input_delay {*}$core_edge -max 20.0 [get_ports {scan_enable test_mode}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_enable test_mode}]
 
 # Clock crossings
-# The chains never cross domains, but paths from one domain's flops into the other's clock gates and SRAM
-# inputs stay timed while shifting. They keep the functional bound of one core period, without hold.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_clocks clk_core]
+# The chains never cross domains. While shifting, every flop takes its scan input, so a path from one
+# domain into the other ends where nothing is captured from it: at a data pin, at a clock gate that the
+# scan enable holds open, or at an SRAM input, which shift does not judge. Such paths keep the bound of
+# the shift budget, 20 ns of the 50 ns period, without hold.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_csr] -to [get_clocks clk_core]
 # Same handshake in the other direction.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_csr]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_csr]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_csr]

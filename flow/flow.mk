@@ -105,6 +105,41 @@ $(PCE_BUILD)/finish.done: $(PCE_BUILD)/stamps/finish.sha
 	$(call orfs,$(PCE_BUILD),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 	touch $@
 
+# Timing ECO on the routed database, as a flow variant of its own (results/.../eco): signoff's
+# extraction of the finished database gives each corner's parasitics, flow/eco.tcl repairs slew,
+# capacitance, fanout, setup and hold against them and routes the changed nets again, and the flow's
+# final report and GDS follow. The run's verdict is not read here: only its SPEF files are used.
+PCE_ECO_RESULTS = results/ihp-sg13g2/pce/eco
+PCE_ECO_SETUP_MARGIN ?= 0.1
+PCE_ECO_HOLD_MARGIN ?= 0.03
+PCE_ECO_SLOW_EDGE ?= 0.8
+PCE_ECO_INPUTS = $(PCE_ROOT)/flow/eco.tcl $(PCE_ROOT)/flow/config.mk
+
+.PHONY: eco eco-trim
+eco: $(PCE_BUILD)/eco.done
+
+eco-trim:
+	$(MAKE) --no-print-directory -C $(PCE_ROOT) eco PCE_BUILD=$(PCE_TRIM_BUILD) PCE_REVISION=trim
+
+$(PCE_BUILD)/stamps/eco.sha: $(PCE_BUILD)/finish.done pce-force
+	@$(call digest,$@,$(PCE_ECO_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/6_final.odb,$(PCE_ECO_SETUP_MARGIN) $(PCE_ECO_HOLD_MARGIN) $(PCE_ECO_SLOW_EDGE))
+
+$(PCE_BUILD)/eco.done: $(PCE_BUILD)/stamps/eco.sha
+	rm -rf $(PCE_BUILD)/$(PCE_ECO_RESULTS) && mkdir -p $(PCE_BUILD)/$(PCE_ECO_RESULTS)
+	cp $(PCE_BUILD)/$(PCE_RESULTS)/6_final.odb $(PCE_BUILD)/$(PCE_ECO_RESULTS)/5_eco_start.odb
+	cp $(PCE_BUILD)/$(PCE_RESULTS)/6_final.sdc $(PCE_BUILD)/$(PCE_ECO_RESULTS)/5_eco_start.sdc
+	cp $(PCE_BUILD)/$(PCE_RESULTS)/5_route.sdc $(PCE_BUILD)/$(PCE_ECO_RESULTS)/5_route.sdc
+	-cd $(PCE_ROOT) && $(or $(SIGNOFF),signoff) run signoff/pce.toml --only parasitics -j $(PCE_CORES) -D flow=$(PCE_BUILD) -D variant=base \
+	  --out $(PCE_BUILD)/eco-parasitics > $(PCE_BUILD)/eco-parasitics.log 2>&1
+	test -s $(PCE_BUILD)/eco-parasitics/parasitics/slow_1p08V_125C.spef
+	test -s $(PCE_BUILD)/eco-parasitics/parasitics/fast_1p32V_m40C.spef
+	PCE_SPEF_DIR=$(PCE_BUILD)/eco-parasitics/parasitics PCE_ECO_SETUP_MARGIN=$(PCE_ECO_SETUP_MARGIN) \
+	  PCE_ECO_HOLD_MARGIN=$(PCE_ECO_HOLD_MARGIN) PCE_ECO_SLOW_EDGE=$(PCE_ECO_SLOW_EDGE) SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 \
+	  $(call orfs,$(PCE_BUILD),run RUN_SCRIPT=$(PCE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=eco)
+	test -s $(PCE_BUILD)/$(PCE_ECO_RESULTS)/6_1_fill.odb
+	$(call orfs,$(PCE_BUILD),do-6_final.sdc do-6_report do-gds FLOW_VARIANT=eco)
+	touch $@
+
 # Trimmed outline: every stage of the same flow in its own build folder, e.g. make route-trim
 .PHONY: synth-trim floorplan-trim place-trim cts-trim route-trim finish-trim
 synth-trim floorplan-trim place-trim cts-trim route-trim finish-trim:
@@ -148,6 +183,12 @@ place_report = PCE_DATABASE=$(1)/$(PCE_RESULTS)/3_place.odb PCE_PLACE_SDC=$(1)/$
   openroad -exit -no_init -no_splash -threads $(PCE_CORES) -log $(1)/$(2)-timing.log $(PCE_ROOT)/flow/place_report.tcl && \
   PCE_DATABASE=$(1)/$(PCE_RESULTS)/3_place.odb PCE_IMAGE_PREFIX=$(1)/$(2) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init -no_splash $(PCE_ROOT)/flow/place_images.tcl > $(1)/$(2)-images.log 2>&1
+
+# Pictures of the routed design
+.PHONY: route-images
+route-images:
+	PCE_DATABASE=$(PCE_BUILD)/$(PCE_RESULTS)/6_final.odb PCE_IMAGE_PREFIX=$(PCE_BUILD)/route QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash $(PCE_ROOT)/flow/route_images.tcl > $(PCE_BUILD)/route-images.log 2>&1
 
 # Count cells by module in a hierarchical synthesis of its own
 .PHONY: synth-units

@@ -61,3 +61,7 @@ Chosen: E, now in floorplan/pdn.tcl. Its via stacks are four columns and
 and 3.98 um, so the stacks block about 8% of the Metal2 and Metal4 tracks in
 the rows, against about 11% for grid A, whose stacks came every 75.6 um. Whether
 routing still converges is judged at the global route of the next run.
+
+Check on that run's own placement (``make place`` of commit 6241a5d, grid E
+built by the floorplan stage, ``PCE_PDN=keep``): 0.96% on VDD and 1.59% on
+VSS at 0.472 W by the same estimate.

@@ -2,14 +2,16 @@
 include = "signoff/pce.limits.toml"
 design = "design.json"
 
-# Flow build folder (-D flow=build/NAME judges another run)
+# Flow build folder and variant: base is the routed flow, eco its timing ECO (make eco), which is
+# the final database (-D flow=build/NAME -D variant=eco)
 [vars]
 flow = "build/flow"
+variant = "eco"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/pce/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/pce/base/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/pce/base/6_final.gds"
+odb = "$flow/results/ihp-sg13g2/pce/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/pce/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

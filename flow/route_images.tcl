@@ -1,0 +1,12 @@
+# Layout pictures of the routed pce
+
+read_db $::env(PCE_DATABASE)
+set prefix $::env(PCE_IMAGE_PREFIX)
+set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+set resolution [expr {$width / 640.0}]
+
+# Cells, macros, signal wires and the supply grid
+save_image -resolution $resolution $prefix.png
+
+# Cells and macros with the supply grid and no signal wires
+save_image -resolution $resolution -display_option [list "Nets/Signal" false] $prefix-cells.png
