@@ -226,7 +226,10 @@ register port south. Two state SRAMs sit side by side along the south core
 edge (MX, pins up) and two along the north core edge (R0, pins down), so that
 all four face the logic between them. The four table SRAMs form a 2 x 2
 cluster near the west edge of the middle band, rows back to back with pins
-facing out (lower row R0, upper row MX). Lanes 0 and 1 lie below the cluster
+facing out (lower row R0, upper row MX), one row (3.78 um) apart and with ten
+sites (4.80 um) between the columns: abutted, the kit's SRAMs break Metal1 and
+Metal2 spacing along their shared edges. A placement blockage covers the
+cluster, gaps included. Lanes 0 and 1 lie below the cluster
 and lanes 2 and 3 above it, each next to its table's pins, with their west
 pins beside them. The tracker and the phase accumulators sit east of the
 cluster, the integrators east of the tracker, and the result buffer at the

@@ -44,3 +44,8 @@ foreach inst [$block getInsts] {
 if {$placed != 8} {
   utl::error FLW 903 "placed $placed SRAMs, expected 8"
 }
+
+# No cell in the gaps between the table SRAMs
+lassign $::pce_cluster x0 y0 x1 y1
+odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]

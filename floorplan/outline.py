@@ -26,6 +26,10 @@ STATE = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # Pin-edge halo of each SRAM, and the gap between the cluster and the west core edge
 HALO = 10.0
 CLUSTER_WEST_GAP = 0.0
+# Gaps between the table SRAMs of the cluster: abutted, the kit's SRAMs break Metal1 and Metal2
+# spacing (M1.b, M2.b) along the shared edges. Ten sites across and one row up and down.
+CLUSTER_GAP_X = 4.80
+CLUSTER_GAP_Y = 3.78
 PIN_CLEARANCE = 12.0
 GAP_CLEARANCE = 6.0
 
@@ -82,15 +86,17 @@ def geometry(core_width, core_height, trim, table_size, state_size):
     # Table cluster centred in the trimmed middle band, so both revisions keep it in place
     band_middle = (south_top + trimmed_north_bottom) / 2
     cluster_x = snap(core[0] + CLUSTER_WEST_GAP, SITE_X)
-    cluster_y = core[1] + snap(band_middle - table_height - core[1], ROW_Y)
-    upper_y = round(cluster_y + table_height, 3)
+    cluster_y = core[1] + snap(band_middle - table_height - CLUSTER_GAP_Y / 2 - core[1], ROW_Y)
+    upper_y = round(cluster_y + table_height + CLUSTER_GAP_Y, 3)
+    east_column_x = round(cluster_x + table_width + CLUSTER_GAP_X, 3)
     macros.update({
         "lane0": (cluster_x, cluster_y, "R0"),
-        "lane1": (round(cluster_x + table_width, 3), cluster_y, "R0"),
+        "lane1": (east_column_x, cluster_y, "R0"),
         "lane2": (cluster_x, upper_y, "MX"),
-        "lane3": (round(cluster_x + table_width, 3), upper_y, "MX"),
+        "lane3": (east_column_x, upper_y, "MX"),
     })
     cluster_top = round(upper_y + table_height, 3)
+    cluster = [cluster_x, cluster_y, round(east_column_x + table_width, 3), cluster_top]
 
     # Pin bands, all below 0.69 of the base height
     pin_ceiling = round(PIN_HEIGHT_FRACTION * base_die_height, 3)
@@ -115,6 +121,7 @@ def geometry(core_width, core_height, trim, table_size, state_size):
         "strip": strip,
         "macros": macros,
         "halo": HALO,
+        "cluster": cluster,
         "bands": bands,
         "core_area": round(core_area, 1),
         "free_area": round(core_area - MACRO_AREA_UM2, 1),
@@ -129,6 +136,7 @@ def write_tcl(path, geo, command):
     lines.append(f"set ::pce_base_die_height {geo['base_die_height']:.3f}")
     lines.append(f"set ::pce_strip {geo['strip']:.3f}")
     lines.append(f"set ::pce_halo {geo['halo']:.3f}")
+    lines.append("set ::pce_cluster {%s}" % " ".join(f"{v:.3f}" for v in geo["cluster"]))
     lines.append("")
     lines.append("array unset ::pce_macro")
     for role, (x, y, orient) in sorted(geo["macros"].items()):

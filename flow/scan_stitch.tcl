@@ -109,8 +109,10 @@ proc port_input_net {block port master} {
       return [[$cell findITerm X] getNet]
     }
   }
-  set buffered [odb::dbNet_create $block "${port}_scan"]
-  set buffer [odb::dbInst_create $block $master "${port}_buffer"]
+  # Plain names: OpenSTA's SPEF reader does not match a name like scan_in[3]_buffer
+  set plain [string map {[ _ ] {}} $port]
+  set buffered [odb::dbNet_create $block "${plain}_scan"]
+  set buffer [odb::dbInst_create $block $master "${plain}_buffer"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffered
   $buffer setLocation [[$bterm getBBox] xMin] [expr {[[$bterm getBBox] yMax] + 20 * [$block getDbUnitsPerMicron]}]

@@ -153,13 +153,16 @@ def check_macros(facts):
     upper = [m for m in tables if m["orient"] == "MX"]
     if len(lower) != 2 or len(upper) != 2:
         fail("the table cluster wants a lower row in R0 and an upper row in MX")
-    elif not all(near(u["box"][1], lower[0]["box"][3]) for u in upper) or not near(lower[0]["box"][1], lower[1]["box"][1]):
-        fail("the table rows do not stand back to back")
+    elif (not all(3.0 < u["box"][1] - lower[0]["box"][3] < 10.0 for u in upper)
+          or not near(lower[0]["box"][1], lower[1]["box"][1])
+          or not all(3.0 < abs(b["box"][0] - a["box"][2]) < 10.0 or 3.0 < abs(a["box"][0] - b["box"][2]) < 10.0
+                     for row in (lower, upper) for a, b in [row])):
+        fail("the table SRAMs do not stand back to back with a gap of a row and ten sites")
     else:
         west = min(m["box"][0] for m in tables) - core[0]
         print(f"check_floorplan: note table cluster {west:.1f} um from the west core edge")
     if len(failures) == before:
-        ok("8 SRAMs in R0 or MX on the grid, state pairs flush south and north, table rows back to back, pins toward the logic")
+        ok("8 SRAMs in R0 or MX on the grid, state pairs flush south and north, table rows back to back with gaps, pins toward the logic")
     return {"south_top": max((m["box"][3] for m in south), default=core[1]),
             "south_gap": (min((m["box"][2] for m in south), default=0), max((m["box"][0] for m in south), default=0)),
             "north_gap": (min((m["box"][2] for m in north), default=0), max((m["box"][0] for m in north), default=0)),
@@ -186,7 +189,10 @@ def check_keepouts(facts):
                 and (near(k[3], pin_y) if macro["orient"] == "R0" else near(k[1], pin_y))]
         if not edge:
             fail(f"{macro['name']} has no keep-out along its pin edge")
-        other = [k for k in facts["keepouts"] if k not in edge and touches(k, box)]
+        # The blockage over the whole table cluster, gaps included, holds the macro inside it
+        cover = [k for k in facts["keepouts"] if k[0] <= box[0] + 1e-3 and k[1] <= box[1] + 1e-3
+                 and k[2] >= box[2] - 1e-3 and k[3] >= box[3] - 1e-3]
+        other = [k for k in facts["keepouts"] if k not in edge and k not in cover and touches(k, box)]
         if other:
             fail(f"{macro['name']} has a keep-out on an edge without pins")
     blocked = [m["box"] for m in facts["macros"]] + facts["keepouts"]
@@ -194,7 +200,7 @@ def check_keepouts(facts):
     if intruders:
         fail(f"{len(intruders)} cells inside a macro or keep-out, first {intruders[0]}")
     if len(failures) == before:
-        ok(f"{len(facts['keepouts'])} keep-outs, each on a pin edge, and no cell inside a macro or keep-out")
+        ok(f"{len(facts['keepouts'])} keep-outs, each on a pin edge or over the table cluster, and no cell inside a macro or keep-out")
 
 
 def pin_side(pin, die):
