@@ -120,10 +120,16 @@ proc pce_targets {} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1 || [dict exists $seen [get_full_name $net]]} {
+    if {[llength $net] != 1} {
       continue
     }
-    dict set seen [get_full_name $net] 1
+    # An input is handled for itself, since one net can feed several slow inputs (the table SRAMs share
+    # their write data); a driver once for its net
+    set key [expr {$section ne "fanout" && [get_property $pin direction] eq "input" ? $name : [get_full_name $net]}]
+    if {[dict exists $seen $key]} {
+      continue
+    }
+    dict set seen $key 1
     if {$section eq "fanout"} {
       lappend targets [list fanout $name]
     } elseif {[get_property $pin direction] eq "input"} {
@@ -171,8 +177,12 @@ proc pce_apply {targets} {
         if {[llength $sram_clocks] >= 2} {
           pce_insert sg13g2_buf_16 $net $sram_clocks $pin fanout
         } else {
+          # Groups of eight loads, each behind a buffer of its own, until the driver keeps at most eight
           set sorted [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $loads]
-          pce_insert sg13g2_buf_4 $net [lrange $sorted 0 [expr {[llength $sorted] / 2}]] $pin fanout
+          while {[llength $sorted] > 7} {
+            pce_insert sg13g2_buf_4 $net [lrange $sorted 0 7] $pin fanout
+            set sorted [lrange $sorted 8 end]
+          }
         }
       }
       load {
