@@ -281,3 +281,7 @@ setup and the scan multiplexer. A 32-bit add, a Booth multiplier stage or a
 port select fits with margin. The SRAM reads leave about 2.5 ns (tables) and
 1.2 ns (state) for wire and setup, so the capture registers sit at the pins.
 Port budgets count from the mean clock arrival at the registers.
+
+The block is signed off as one level, with no partitions and no timing
+views, so its own timing is the flat timing of the whole netlist and no
+budget is kept between levels.

@@ -200,6 +200,69 @@ proc pce_apply {targets} {
 pce_eco_report "after sizing"
 pce_apply [pce_targets]
 
+# Give each output port a buffer of its own where logic shares its net, as the scan outputs, which
+# the stitching joins to the last flop of each chain
+set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set plain [string map {[ _ ] {}} [$bterm getName]]
+  set port_net [odb::dbNet_create $block "eco_port_${plain}"]
+  set buffer [odb::dbInst_create $block $port_master "eco_port_${plain}_buffer"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "eco: $port_buffers output ports given a buffer"
+
+# Split clock nets whose far sinks see a slow edge: a buffer beside the slowest sink takes every sink
+# of that net within 150 um of it. Those sinks' latency changes by about one buffer delay less the wire's.
+set slow_sinks [dict create]
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < $::env(PCE_ECO_CLOCK_EDGE)} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    continue
+  }
+  set name [get_full_name $net]
+  if {![dict exists $slow_sinks $name] || $slew > [lindex [dict get $slow_sinks $name] 1]} {
+    dict set slow_sinks $name [list $pin $slew]
+  }
+}
+foreach name [dict keys $slow_sinks] {
+  lassign [dict get $slow_sinks $name] pin slew
+  lassign [pce_location $pin] x y
+  set near {}
+  foreach load [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    lassign [pce_location $load] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) <= 150.0} {
+      lappend near $load
+    }
+  }
+  puts [format "eco: clock net %s, slowest sink %s at %.3f ns, %d sinks moved behind a buffer" $name \
+    [get_full_name $pin] $slew [llength $near]]
+  pce_insert sg13g2_buf_16 [get_nets $name] $near $pin clock
+}
+puts "eco: [dict size $slow_sinks] clock nets split"
+
 # Legalize only the new and changed cells: every cell that was placed before and keeps its master holds still
 set locked {}
 foreach inst [$block getInsts] {
@@ -280,10 +343,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# The flow's own extraction after the change, for the log only; sign-off extracts afresh
+# Write the database before extraction, which drops the router's patches from every wire
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Report the flow's own extraction after the change, for the log only; sign-off extracts afresh
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 pce_eco_report "after repair, flow extraction"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

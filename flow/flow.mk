@@ -105,14 +105,17 @@ $(PCE_BUILD)/finish.done: $(PCE_BUILD)/stamps/finish.sha
 	$(call orfs,$(PCE_BUILD),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 	touch $@
 
-# Timing ECO on the routed database, as a flow variant of its own (results/.../eco): signoff's
-# extraction of the finished database gives each corner's parasitics, flow/eco.tcl repairs slew,
-# capacitance, fanout, setup and hold against them and routes the changed nets again, and the flow's
-# final report and GDS follow. The run's verdict is not read here: only its SPEF files are used.
+# Timing ECO on the routed database in two rounds, each a flow variant of its own: eco1 from the
+# finished database, eco from eco1. Each round reads signoff's extraction of its starting database for
+# every corner, and flow/eco.tcl repairs slew, capacitance, fanout, setup and hold against it and
+# routes the changed nets again. A second round is needed because the first decides its buffers on the
+# old wires. The flow's final report and GDS follow the last round. Only the SPEF files of those
+# signoff runs are used, not their verdicts.
 PCE_ECO_RESULTS = results/ihp-sg13g2/pce/eco
 PCE_ECO_SETUP_MARGIN ?= 0.1
 PCE_ECO_HOLD_MARGIN ?= 0.03
 PCE_ECO_SLOW_EDGE ?= 0.8
+PCE_ECO_CLOCK_EDGE ?= 0.2
 PCE_ECO_INPUTS = $(PCE_ROOT)/flow/eco.tcl $(PCE_ROOT)/flow/config.mk
 
 .PHONY: eco eco-trim
@@ -121,22 +124,32 @@ eco: $(PCE_BUILD)/eco.done
 eco-trim:
 	$(MAKE) --no-print-directory -C $(PCE_ROOT) eco PCE_BUILD=$(PCE_TRIM_BUILD) PCE_REVISION=trim
 
+# Run one ECO round from the final database of variant $(1) into variant $(2)
+define eco_round
+	rm -rf $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2) $(PCE_BUILD)/logs/ihp-sg13g2/pce/$(2) $(PCE_BUILD)/reports/ihp-sg13g2/pce/$(2)
+	mkdir -p $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)
+	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/$(1)/6_final.odb $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)/5_eco_start.odb
+	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/$(1)/6_final.sdc $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)/5_eco_start.sdc
+	cp $(PCE_BUILD)/$(PCE_RESULTS)/5_route.sdc $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)/5_route.sdc
+	-cd $(PCE_ROOT) && $(or $(SIGNOFF),signoff) run signoff/pce.toml --only parasitics -j $(PCE_CORES) -D flow=$(PCE_BUILD) \
+	  -D variant=$(1) --out $(PCE_BUILD)/$(2)-parasitics > $(PCE_BUILD)/$(2)-parasitics.log 2>&1
+	test -s $(PCE_BUILD)/$(2)-parasitics/parasitics/slow_1p08V_125C.spef
+	test -s $(PCE_BUILD)/$(2)-parasitics/parasitics/fast_1p32V_m40C.spef
+	PCE_SPEF_DIR=$(PCE_BUILD)/$(2)-parasitics/parasitics PCE_ECO_SETUP_MARGIN=$(PCE_ECO_SETUP_MARGIN) \
+	  PCE_ECO_HOLD_MARGIN=$(PCE_ECO_HOLD_MARGIN) PCE_ECO_SLOW_EDGE=$(PCE_ECO_SLOW_EDGE) PCE_ECO_CLOCK_EDGE=$(PCE_ECO_CLOCK_EDGE) \
+	  SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 \
+	  $(call orfs,$(PCE_BUILD),run RUN_SCRIPT=$(PCE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=$(2))
+	test -s $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)/6_1_fill.odb
+endef
+
 $(PCE_BUILD)/stamps/eco.sha: $(PCE_BUILD)/finish.done pce-force
-	@$(call digest,$@,$(PCE_ECO_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/6_final.odb,$(PCE_ECO_SETUP_MARGIN) $(PCE_ECO_HOLD_MARGIN) $(PCE_ECO_SLOW_EDGE))
+	@$(call digest,$@,$(PCE_ECO_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/6_final.odb,$(PCE_ECO_SETUP_MARGIN) $(PCE_ECO_HOLD_MARGIN) $(PCE_ECO_SLOW_EDGE) $(PCE_ECO_CLOCK_EDGE))
 
 $(PCE_BUILD)/eco.done: $(PCE_BUILD)/stamps/eco.sha
-	rm -rf $(PCE_BUILD)/$(PCE_ECO_RESULTS) && mkdir -p $(PCE_BUILD)/$(PCE_ECO_RESULTS)
-	cp $(PCE_BUILD)/$(PCE_RESULTS)/6_final.odb $(PCE_BUILD)/$(PCE_ECO_RESULTS)/5_eco_start.odb
-	cp $(PCE_BUILD)/$(PCE_RESULTS)/6_final.sdc $(PCE_BUILD)/$(PCE_ECO_RESULTS)/5_eco_start.sdc
-	cp $(PCE_BUILD)/$(PCE_RESULTS)/5_route.sdc $(PCE_BUILD)/$(PCE_ECO_RESULTS)/5_route.sdc
-	-cd $(PCE_ROOT) && $(or $(SIGNOFF),signoff) run signoff/pce.toml --only parasitics -j $(PCE_CORES) -D flow=$(PCE_BUILD) -D variant=base \
-	  --out $(PCE_BUILD)/eco-parasitics > $(PCE_BUILD)/eco-parasitics.log 2>&1
-	test -s $(PCE_BUILD)/eco-parasitics/parasitics/slow_1p08V_125C.spef
-	test -s $(PCE_BUILD)/eco-parasitics/parasitics/fast_1p32V_m40C.spef
-	PCE_SPEF_DIR=$(PCE_BUILD)/eco-parasitics/parasitics PCE_ECO_SETUP_MARGIN=$(PCE_ECO_SETUP_MARGIN) \
-	  PCE_ECO_HOLD_MARGIN=$(PCE_ECO_HOLD_MARGIN) PCE_ECO_SLOW_EDGE=$(PCE_ECO_SLOW_EDGE) SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 \
-	  $(call orfs,$(PCE_BUILD),run RUN_SCRIPT=$(PCE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=eco)
-	test -s $(PCE_BUILD)/$(PCE_ECO_RESULTS)/6_1_fill.odb
+	$(call eco_round,base,eco1)
+	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/eco1/6_1_fill.odb $(PCE_BUILD)/results/ihp-sg13g2/pce/eco1/6_final.odb
+	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/eco1/6_1_fill.sdc $(PCE_BUILD)/results/ihp-sg13g2/pce/eco1/6_final.sdc
+	$(call eco_round,eco1,eco)
 	$(call orfs,$(PCE_BUILD),do-6_final.sdc do-6_report do-gds FLOW_VARIANT=eco)
 	touch $@
 
@@ -196,3 +209,16 @@ synth-units:
 	mkdir -p $(PCE_BUILD)
 	PCE_LIBS="$(PCE_TYP_LIBS)" PCE_RTL_FILES="$(PCE_RTL_FILES)" PCE_UNITS_REPORT=$(PCE_BUILD)/units_stat.txt \
 	  yosys -q -l $(PCE_BUILD)/synth_units.log -c $(PCE_ROOT)/flow/synth_units.tcl
+
+# Hold at the SRAM inputs and the SRAM clock arrivals on the final database, one corner a session
+PCE_SRAM_HOLD_DATABASE ?= $(PCE_BUILD)/$(PCE_ECO_RESULTS)/6_final.odb
+PCE_SRAM_HOLD_SPEF ?= $(PCE_ROOT)/build/signoff/pce/parasitics
+
+.PHONY: sram-hold
+sram-hold:
+	PCE_LIBS="$(PCE_SLOW_LIBS)" PCE_DATABASE=$(PCE_SRAM_HOLD_DATABASE) PCE_SPEF=$(PCE_SRAM_HOLD_SPEF)/slow_1p08V_125C.spef \
+	  PCE_SDC=$(PCE_ROOT)/constraints/pce_func.sdc openroad -exit -no_init -no_splash -threads $(PCE_CORES) \
+	  -log $(PCE_BUILD)/sram-hold-slow.log $(PCE_ROOT)/flow/sram_hold.tcl
+	PCE_LIBS="$(PCE_FAST_LIBS)" PCE_DATABASE=$(PCE_SRAM_HOLD_DATABASE) PCE_SPEF=$(PCE_SRAM_HOLD_SPEF)/fast_1p32V_m40C.spef \
+	  PCE_SDC=$(PCE_ROOT)/constraints/pce_func.sdc openroad -exit -no_init -no_splash -threads $(PCE_CORES) \
+	  -log $(PCE_BUILD)/sram-hold-fast.log $(PCE_ROOT)/flow/sram_hold.tcl

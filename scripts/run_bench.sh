@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period_ns=8.695
 all_runs="workload idle_start sweep partial sparse stall gain crest registers core_reset csr_reset"
 runs="${*:-$all_runs}"

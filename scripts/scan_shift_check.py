@@ -23,6 +23,8 @@ BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = "sg13g2_slgcp_1"
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+# An escaped bus name keeps its bit select after the space (\sum [21])
+NET = r"\\\S+\s(?:\[\d+\])?"
 
 started = time.monotonic()
 
@@ -58,7 +60,7 @@ def require(path, what):
 
 
 def net_name(token):
-    return token.strip()
+    return re.sub(r"\s+", " ", token.strip())
 
 
 class Netlist:
@@ -83,7 +85,7 @@ class Netlist:
             if cell in KEYWORDS:
                 continue
             pins = {}
-            for pin in re.finditer(r"\.(\w+)\(\s*(\\\S+\s|[^(){}\s]+)\s*\)", match.group(3)):
+            for pin in re.finditer(r"\.(\w+)\(\s*(%s|[^(){}\s]+)\s*\)" % NET, match.group(3)):
                 pins[pin.group(1)] = net_name(pin.group(2))
             self.instances[name] = (cell, pins, match.span())
             for pin, net in pins.items():
@@ -93,7 +95,7 @@ class Netlist:
                     self.drivers[net] = (name, pin)
 
         # read aliases
-        for match in re.finditer(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", text, re.M):
+        for match in re.finditer(r"^\s*assign\s+(%s|\S+)\s*=\s*(%s|[^;\s]+)\s*;" % (NET, NET), text, re.M):
             self.assigns[net_name(match.group(1))] = net_name(match.group(2))
 
         self.scan_flops = sorted(name for name, (cell, _, _) in self.instances.items() if SCAN_FLOP.match(cell))
@@ -252,7 +254,7 @@ def inject(netlist, chains, kind):
     for name in sorted(edits, key=lambda item: netlist.instances[item][2][0], reverse=True):
         pin, net = edits[name]
         start, end = netlist.instances[name][2]
-        statement = re.sub(r"\.%s\((\\\S+\s|[^()\s]+)\s*\)" % pin, lambda _: f".{pin}({net} )", text[start:end])
+        statement = re.sub(r"\.%s\((%s|[^()\s]+)\s*\)" % (pin, NET), lambda _: f".{pin}({net} )", text[start:end])
         text = text[:start] + statement + text[end:]
     return text
 

@@ -10,3 +10,8 @@ scan-check:
 
 xcheck:
 	bash $(CHECKS_ROOT)/scripts/xcheck_reset.sh
+
+# Run each own check on a bad input that it must fail
+.PHONY: check-probes
+check-probes:
+	bash $(CHECKS_ROOT)/scripts/probe_checks.sh
