@@ -287,3 +287,40 @@ complete. The engine must keep sending records throughout. At the end, a
 full-scale square wave (8191 and -8192) on receiver 3 must set clip flag 11
 and no other in every record whose point lies wholly inside it, and the flag
 must clear again once the wave is gone.
+
+Checks of the netlist and layout
+--------------------------------
+
+Four checks of the project's own run outside the testbench. Each is shown
+failing on a bad input by ``make check-probes``, which writes the bad inputs
+under ``build/checks/probes/`` at run time and passes only when every check
+fails with the expected message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - check
+     - what it does
+     - bad input it fails on
+   * - ``make scan-check``
+     - Traces the nine chains in the netlist written from a placed or routed
+       database, compares them with the stitching, and shifts patterns
+       through every chain in Verilator with the Liberty cell models.
+     - a swapped pair of SCD pins, a dropped flop, an SCE tied low
+   * - ``make xcheck``
+     - A four-state Icarus simulation of the RTL that fails when a control
+       output (``seq_ready``, ``seq_locked``, ``east_valid``, ``east_last``,
+       ``csr_ack``, ``csr_error``, ``scan_out``) is unknown after reset.
+     - an RTL copy in which ``east_valid`` keeps no reset
+   * - ``correction_deadline``
+     - The RTL assertion that holds the correction at 8 edges after a
+       reference sample, inside the limit of 12, in every bench run.
+     - an RTL copy in which the correction is marked one edge late
+   * - ``make check-floorplan``
+     - Utilization by the plan's definition, macro places and orientations,
+       keep-outs, pins, supplies and routing layers, and the scan plan.
+     - a copy of the placed database with one state SRAM flipped
+
+The assertion watches ``correction_valid`` only, so a change that delayed the
+correction data but not its valid would not trip it.

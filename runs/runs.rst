@@ -109,3 +109,21 @@ the utilization of the core by cells and macros at the last stage reached.
      - 0
      - 0 router markers, signoff routing clean
      - 1,314,952 um2, 70%
+   * - First full pass of the base revision, one-round ECO
+     - d206b53
+     - GDS and full sign-off
+     - -0.244
+     - -0.305
+     - +0.027
+     - 0
+     - minimum-area markers (patches lost by the ECO)
+     - 1,397,687 um2, 69.5%
+   * - the same, two-round ECO (sign-off of slack, electrical, clocks, routing only)
+     - 2ca9793
+     - GDS
+     - +0.114
+     - 0
+     - +0.032
+     - 0
+     - sign-off routing clean, deck not run
+     - 1,397,687 um2

@@ -8,41 +8,47 @@ four ports phase-coherent with one tracking loop per port and a common drift
 term from the source port. Records leave on a 64-bit valid/ready link. It is
 one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Trial routed layout of the base revision](runs/route-pipelined.png)
+![Routed layout of the base revision after the ECO](runs/route-base.png)
 
 ## Targets and results
 
-Figures are from the commit and run named in each row. Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, with
-ideal clocks and placement parasitics, because no routed database with timing
-repair exists yet. Commit 0067c56 carries the same RTL as 814ba1d.
+The RTL is frozen at commit 814ba1d. The outline is fixed from its netlist
+(core 2,456.64 x 1,534.68 um, die 2,476.80 x 1,557.36 um, 3,857,269 um2).
+Timing figures are from sign-off at the slow corner (1.08 V, 125 C) with 5%
+OCV and the specification's uncertainty, on its own extraction of the routed
+database, unless a row says otherwise. The block has one level, so its own
+timing is the flat timing.
 
 | target (specification) | result | status | from |
 |---|---|---|---|
-| 4 samples per cycle in the sustained workload | 4.000 | met | bench `workload`, `signoff --only bench`, commit 640767b |
-| last sample to last record beat within 17 cycles, the same for every point | 16 cycles for every point and valid pattern | met | bench `workload` and `sparse`, commit 640767b |
-| correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | met | every bench run, commit 640767b |
-| core clock 115 MHz (8.695 ns), placement target of 5% of the period (-0.43 ns) | WNS +0.022 ns, TNS 0 | met at placement | runs/place-wrapped.rst, commit 0067c56 |
-| trimmed outline at placement | WNS -0.127 ns, TNS -0.427 ns | within the placement target | runs/place-wrapped.rst |
-| hold, both corners | -0.087 ns with ideal clocks, at SRAM inputs | open until the clock tree (design review R13) | runs/place-wrapped.rst |
-| planned size: at most 96,000 logic cells in the synthesized netlist | 89,429 | met | runs/place-wrapped.rst |
-| register clock 50 MHz, scan shift 20 MHz | constrained and checked by `signoff --early`, not yet timed on a tree | open | `make signoff-early` |
-| full scan, nine chains | all 9,741 flops on nine chains, every chain shifts at its traced length | met at placement | `make scan-check` on the placement of runs/place-pipelined.rst |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | floorplan and supply checks pass | met at placement | `make check-floorplan`, `make ci-flow-checks` |
-| routing | trial route without timing repair: 0 overflow, 0 router violations, 0 opens, 0 shorts, 0 antenna faults (`signoff --only placement,macros,grid,routing,antenna`) | met on the trial | runs/route-pipelined.rst, placement of 814ba1d |
-| static IR drop within 3% per rail | flow estimate on the trial route: 8.14% on VDD, 10.84% on VSS | missed, grid to be reworked | runs/route-pipelined.rst |
-| outline about 1.6:1 at 47% starting utilization | 47% by the plan's definition on the trial outline, to be fixed at RTL freeze | open | runs/place-wrapped.rst |
-| both revisions signed off, three edges' pins unchanged | not run | open | |
+| 4 samples per cycle in the sustained workload | 4.000 | met | bench `workload`, full sign-off run (runs/signoff.csv) |
+| last sample to last record beat within 17 cycles, the same for every point | 16 cycles | met | bench `workload` and `sparse` |
+| correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | met | every bench run; fails on a late correction (`make check-probes`) |
+| core clock 115 MHz (8.695 ns), setup | +0.114 ns after the two-round ECO | met in a partial run | `signoff --only slack,electrical,clocks,routing`, commit 2ca9793 (runs/route-base.rst) |
+| hold, every corner | +0.032 ns; SRAM inputs +0.660 ns slow, +0.224 ns fast | met in a partial run | as above, and `make sram-hold` |
+| slew, capacitance, fanout, port buffers, clock skew and slew | all pass after the two-round ECO; the one-round ECO failed them | met in a partial run | runs/route-base.rst |
+| routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; sign-off routing clean after the two-round ECO | met in a partial run | runs/route-base.rst |
+| DRC | minimum-area markers on the one-round ECO, whose write came after extraction; not yet run on the two-round ECO | open | full sign-off run, commit d206b53 |
+| LVS | clean (SRAMs as black boxes) | met on the one-round ECO | full sign-off run, commit d206b53 |
+| static IR drop within 3% per rail | passes in sign-off; flow estimate 1.08% VDD, 1.98% VSS (typical activity, an estimate) | met | full sign-off run, commit d206b53 |
+| planned size: at most 96,000 logic cells | 89,429 (89,444 in sign-off's count) | met | runs/place-wrapped.rst |
+| full scan, nine chains | 9,745 flops, eight chains of 1,207 or 1,208 and one of 88, each shifts at its traced length | met | `make scan-check` on the placed database |
+| both revisions signed off | base: full run FAIL on one-round ECO; trimmed: routed and ECO'd, not signed off | open | runs/route-base.rst |
+
+The design is not signed off. The one full `signoff run` (recorded in
+runs/signoff.csv) was made on the one-round ECO database and failed slack,
+electrical, clocks, routing and drc. The two-round ECO of commit 2ca9793
+passes slack, electrical, clocks and routing in a run of those groups, but
+the full run, DRC and LVS have not been repeated on it. Every open item stands
+in `signoff/pending` with its figure.
 
 Verification: all eleven bench runs pass, the mutation check catches 30 of 30
-mutants and 20 of 20 in control logic, and the runs cover 98.9% of the RTL's
-lines and 97.8% of its branches (`signoff --only mutants,coverage`, commit
-640767b). CI (`.ci/run`) passed in 26.3 minutes at eight threads on a clean
-clone of commit f10c9f3.
-
-The design is not signed off. No `signoff run` in full has been made: the only
-routed database so far is a trial that skipped every timing repair. Every
-check that is open stands in `signoff/pending` with its figure or reason.
+mutants and 20 of 20 in control logic, and coverage is 98.9% of lines and
+97.8% of branches, which CI requires to stay at 90% or more. `make
+check-probes` shows each own check failing on a bad input: the reset check on
+an RTL copy without one reset, the deadline assertion on a late correction,
+the scan check on a swapped, dropped and SCE-tied flop, and the floorplan
+check on a flipped SRAM.
 
 ## Size
 
@@ -70,7 +76,10 @@ Verilator. Other targets:
 | `make signoff-ci` | `signoff` groups that need only the sources: lock, design, bench, mutants, coverage |
 | `make synth`, `make floorplan`, `make place`, `make place-trim` | the flow stages through placement, base and trimmed outline |
 | `make cts`, `make route`, `make finish` | clock tree with the early SRAM clocks, global and detailed route, fill and GDS |
-| `make signoff` | rebuilds through GDS, then runs `signoff` in full, the scan shift check, the reset check and the floorplan check |
+| `make eco`, `make eco-trim` | two ECO rounds on the routed database against sign-off's parasitics, then report and GDS |
+| `make sram-hold` | SRAM clock arrivals and hold at every SRAM input, slow and fast corner |
+| `make check-probes` | runs each own check on a bad input, which it must fail |
+| `make signoff` | rebuilds through GDS and the ECO, then runs `signoff` in full, the scan shift check, the reset check and the floorplan check |
 | `make ci-flow-checks`, `make check-floorplan`, `make signoff-early` | the checks CI runs on the placed design |
 | `make scan-check`, `make xcheck` | scan shift through every chain, four-state reset check |
 
