@@ -74,7 +74,8 @@ dict for {key count} $layers {
   puts $out "SWIRE $key $count"
 }
 
-# Scan chains, traced from each scan input through buffers to the next scan data pin
+# Scan chains, traced from each scan input through buffers and the hold repair's delay cells to the
+# next scan data pin
 proc sinks {net} {
   set found {}
   set queue [list $net]
@@ -89,7 +90,7 @@ proc sinks {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found $inst
-      } elseif {[regexp {^sg13g2_buf_} $master] && $pin eq "A"} {
+      } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master] && $pin eq "A"} {
         lappend queue [[$inst findITerm X] getNet]
       }
     }
@@ -154,7 +155,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(s?df|dl)} $master]} {
+  # Flip-flops and latches; the delay cells (sg13g2_dlygate*) are neither
+  if {[regexp {^sg13g2_(s?df|dl[hl])} $master]} {
     puts $out "FLOP [$inst getName] $master"
   }
 }
