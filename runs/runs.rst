@@ -127,3 +127,21 @@ the utilization of the core by cells and macros at the last stage reached.
      - 0
      - sign-off routing clean, deck not run
      - 1,397,687 um2
+   * - the same, two-round ECO, rebuilt on a clean folder: SIGNOFF PASS
+     - fd0d8f1
+     - GDS and full sign-off
+     - +0.114
+     - 0
+     - +0.032
+     - 0
+     - 0 (deck and sign-off routing)
+     - 1,397,687 um2, 69.6%
+   * - First full pass of the trimmed revision, two-round ECO
+     - fd0d8f1
+     - GDS and full sign-off, not recorded
+     - +0.133
+     - 0
+     - +0.026
+     - 0
+     - 0 (deck and sign-off routing)
+     - 1,397,687 um2, 75.4%

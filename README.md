@@ -13,7 +13,9 @@ one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 ## Targets and results
 
 The RTL is frozen at commit 814ba1d. The outline is fixed from its netlist
-(core 2,456.64 x 1,534.68 um, die 2,476.80 x 1,557.36 um, 3,857,269 um2).
+(core 2,456.64 x 1,534.68 um, die 2,476.80 x 1,557.36 um, 3,857,269 um2);
+the trimmed revision takes 124.74 um off the north (die 2,476.80 x
+1,432.62 um, 3,548,313 um2).
 Timing figures are from sign-off at the slow corner (1.08 V, 125 C) with 5%
 OCV and the specification's uncertainty, on its own extraction of the routed
 database, unless a row says otherwise. The block has one level, so its own
@@ -24,23 +26,27 @@ timing is the flat timing.
 | 4 samples per cycle in the sustained workload | 4.000 | met | bench `workload`, full sign-off run (runs/signoff.csv) |
 | last sample to last record beat within 17 cycles, the same for every point | 16 cycles | met | bench `workload` and `sparse` |
 | correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | met | every bench run; fails on a late correction (`make check-probes`) |
-| core clock 115 MHz (8.695 ns), setup | +0.114 ns after the two-round ECO | met in a partial run | `signoff --only slack,electrical,clocks,routing`, commit 2ca9793 (runs/route-base.rst) |
-| hold, every corner | +0.032 ns; SRAM inputs +0.660 ns slow, +0.224 ns fast | met in a partial run | as above, and `make sram-hold` |
-| slew, capacitance, fanout, port buffers, clock skew and slew | all pass after the two-round ECO; the one-round ECO failed them | met in a partial run | runs/route-base.rst |
-| routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations; sign-off routing clean after the two-round ECO | met in a partial run | runs/route-base.rst |
-| DRC | minimum-area markers on the one-round ECO, whose write came after extraction; not yet run on the two-round ECO | open | full sign-off run, commit d206b53 |
-| LVS | clean (SRAMs as black boxes) | met on the one-round ECO | full sign-off run, commit d206b53 |
-| static IR drop within 3% per rail | passes in sign-off; flow estimate 1.08% VDD, 1.98% VSS (typical activity, an estimate) | met | full sign-off run, commit d206b53 |
+| core clock 115 MHz (8.695 ns), setup | +0.114 ns | met | full sign-off run, base revision (runs/route-base.rst) |
+| hold, every corner and mode | +0.032 ns; SRAM inputs +0.402 ns slow, +0.061 ns fast | met | as above, and `make sram-hold` |
+| slew, capacitance, fanout, port buffers | no pin over its limit, every output port buffered | met | as above |
+| clock skew at the ports, clock slew | 0.431 ns (limit 0.5), 110 ps (limit 150) | met | as above |
+| routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations, sign-off routing clean | met | as above |
+| DRC, LVS | 0 markers; LVS clean with the SRAMs as black boxes | met | as above |
+| static IR drop within 3% per rail | 0.09% in sign-off (ideal supplies on the TopMetal1 pins); flow estimate 1.08% VDD, 1.98% VSS (typical activity, an estimate) | met | as above |
 | planned size: at most 96,000 logic cells | 89,429 (89,444 in sign-off's count) | met | runs/place-wrapped.rst |
-| full scan, nine chains | 9,745 flops, eight chains of 1,207 or 1,208 and one of 88, each shifts at its traced length | met | `make scan-check` on the placed database |
-| both revisions signed off | base: full run FAIL on one-round ECO; trimmed: routed and ECO'd, not signed off | open | runs/route-base.rst |
+| full scan, nine chains | 9,745 flops, eight chains of 1,207 or 1,208 and one of 88, each shifts at its traced length | met | `make scan-check` on the final database of each revision |
+| base revision signed off | SIGNOFF PASS | met | full run of the stage inputs of commit fd0d8f1 (runs/signoff.csv, runs/route-base.rst) |
+| trimmed revision signed off (outline 8% shorter from the north) | every group passes on its own figures (setup +0.133 ns, hold +0.026 ns, DRC 0); the verdict is FAIL because `record` compares it with the base revision's figures | open | full run of the stage inputs of commit fd0d8f1 (runs/route-trim.rst) |
 
-The design is not signed off. The one full `signoff run` (recorded in
-runs/signoff.csv) was made on the one-round ECO database and failed slack,
-electrical, clocks, routing and drc. The two-round ECO of commit 2ca9793
-passes slack, electrical, clocks and routing in a run of those groups, but
-the full run, DRC and LVS have not been repeated on it. Every open item stands
-in `signoff/pending` with its figure.
+The base revision is signed off: `signoff run signoff/pce.toml --record` on
+the two-round ECO database ends in SIGNOFF PASS with `signoff/pending`
+empty. The figures above come from that run, made on a clean build of the
+stage inputs of commit fd0d8f1, whose flow, constraints and RTL are those of
+this commit (later commits changed only the floorplan check's chain tracing
+and the documents). The trimmed revision has been routed and run through the
+whole sign-off, but it is not signed off: it needs a sign-off configuration
+and a record of its own, since runs/signoff.csv holds the base revision's
+figures.
 
 Verification: all eleven bench runs pass, the mutation check catches 30 of 30
 mutants and 20 of 20 in control logic, and coverage is 98.9% of lines and
