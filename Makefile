@@ -30,6 +30,9 @@ signoff-ci:
 
 include flow/flow.mk
 include tests/checks.mk
+-include flow/ci.mk
+-include flow/views.mk
+-include eco/eco.mk
 
 # Rebuild through GDS and the timing ECO, then run the full sign-off and the project's own checks on the
 # final database, which is the ECO variant's. Every check runs even when one before it fails. Only

@@ -18,8 +18,37 @@ of the northern quarter of the block.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 power grid. TopMetal2 is free for the chip. The supply pins are the TopMetal1
-stripes ``VDD`` and ``VSS``. Connect them from TopMetal2 over their whole
-length.
+straps ``VDD`` and ``VSS``, which run north to south every 37.8 um for each
+net, and the TopMetal1 sides of the core ring.
+
+Power feed
+----------
+
+The block's static IR drop is signed off against the chip grid below, which
+is the kit's customary TopMetal2 grid. Your chip grid must feed the block at
+least as densely.
+
+======================  ==========================================================
+Chip grid               Value
+======================  ==========================================================
+layer and direction     TopMetal2, east to west, across the whole block
+stripe width            2.2 um
+pitch                   75.6 um for each net, VDD and VSS alternating
+VDD stripe centers      14.7 um above the block's south edge, then every 75.6 um
+VSS stripe centers      52.5 um above the block's south edge, then every 75.6 um
+connection              a TopVia2 array wherever a stripe crosses a TopMetal1 pin
+                        of its own net
+======================  ==========================================================
+
+Each crossing is a feed point. ``scripts/feed_points.py`` lists them for each
+revision (1,386 for VDD and 1,340 for VSS in the base revision, 1,254 and
+1,273 in the trimmed one), and sign-off takes the list from
+``signoff/pce_feed.toml`` as the supply sources. At the sign-off workload
+(40.4 mW, typical corner) the static drop with this feed is 0.09% of the
+supply on either rail, against a limit of 3% per rail, so the chip may spend
+almost all of its own budget above the block. The drop is this small because
+the supply current, about 34 mA, spreads over 66 straps of each net, each fed
+every 75.6 um.
 
 Clocks and resets
 -----------------

@@ -1,12 +1,6 @@
 # Timing ECO on the routed pce
-#
-# Repairs what is left after routing against sign-off's own extraction: slew, capacitance and fanout,
-# then setup and hold, with every corner's parasitics read from signoff's SPEF files. Only new and
-# changed cells move, only their nets are routed again, and the result is written as the fill stage
-# of its own flow variant, from which the flow's final report and GDS follow.
-#
-# PCE_SPEF_DIR   signoff's parasitics folder of the routed database (slow_*.spef, fast_*.spef)
 
+# Load the routed database
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -23,7 +17,7 @@ foreach object [concat [$block getInsts] [$block getNets]] {
   }
 }
 
-# Sign-off's parasitics, one file for each corner
+# Read sign-off's parasitics, one file for each corner from PCE_SPEF_DIR
 foreach corner $::env(CORNERS) {
   set files [glob -nocomplain $::env(PCE_SPEF_DIR)/${corner}_*.spef]
   if {[llength $files] != 1} {

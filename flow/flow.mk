@@ -117,12 +117,10 @@ PCE_ECO_HOLD_MARGIN ?= 0.03
 PCE_ECO_SLOW_EDGE ?= 0.8
 PCE_ECO_CLOCK_EDGE ?= 0.2
 PCE_ECO_INPUTS = $(PCE_ROOT)/flow/eco.tcl $(PCE_ROOT)/flow/config.mk
+PCE_SIGNOFF_CONFIG ?= signoff/pce.toml
 
-.PHONY: eco eco-trim
+.PHONY: eco
 eco: $(PCE_BUILD)/eco.done
-
-eco-trim:
-	$(MAKE) --no-print-directory -C $(PCE_ROOT) eco PCE_BUILD=$(PCE_TRIM_BUILD) PCE_REVISION=trim
 
 # Run one ECO round from the final database of variant $(1) into variant $(2)
 define eco_round
@@ -131,7 +129,7 @@ define eco_round
 	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/$(1)/6_final.odb $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)/5_eco_start.odb
 	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/$(1)/6_final.sdc $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)/5_eco_start.sdc
 	cp $(PCE_BUILD)/$(PCE_RESULTS)/5_route.sdc $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)/5_route.sdc
-	-cd $(PCE_ROOT) && $(or $(SIGNOFF),signoff) run signoff/pce.toml --only parasitics -j $(PCE_CORES) -D flow=$(PCE_BUILD) \
+	-cd $(PCE_ROOT) && $(or $(SIGNOFF),signoff) run $(PCE_SIGNOFF_CONFIG) --only parasitics -j $(PCE_CORES) -D flow=$(PCE_BUILD) \
 	  -D variant=$(1) --out $(PCE_BUILD)/$(2)-parasitics > $(PCE_BUILD)/$(2)-parasitics.log 2>&1
 	test -s $(PCE_BUILD)/$(2)-parasitics/parasitics/slow_1p08V_125C.spef
 	test -s $(PCE_BUILD)/$(2)-parasitics/parasitics/fast_1p32V_m40C.spef
@@ -153,9 +151,10 @@ $(PCE_BUILD)/eco.done: $(PCE_BUILD)/stamps/eco.sha
 	$(call orfs,$(PCE_BUILD),do-6_final.sdc do-6_report do-gds FLOW_VARIANT=eco)
 	touch $@
 
-# Trimmed outline: every stage of the same flow in its own build folder, e.g. make route-trim
-.PHONY: synth-trim floorplan-trim place-trim cts-trim route-trim finish-trim
-synth-trim floorplan-trim place-trim cts-trim route-trim finish-trim:
+# Trial placement of the frozen netlist in the trimmed outline, in its own build folder (design review R12).
+# The trimmed revision itself is an ECO on the base database (make trim).
+.PHONY: synth-trim floorplan-trim place-trim
+synth-trim floorplan-trim place-trim:
 	$(MAKE) --no-print-directory -C $(PCE_ROOT) $(@:-trim=) PCE_BUILD=$(PCE_TRIM_BUILD) PCE_REVISION=trim
 
 # Checks of the placed design
@@ -222,3 +221,9 @@ sram-hold:
 	PCE_LIBS="$(PCE_FAST_LIBS)" PCE_DATABASE=$(PCE_SRAM_HOLD_DATABASE) PCE_SPEF=$(PCE_SRAM_HOLD_SPEF)/fast_1p32V_m40C.spef \
 	  PCE_SDC=$(PCE_ROOT)/constraints/pce_func.sdc openroad -exit -no_init -no_splash -threads $(PCE_CORES) \
 	  -log $(PCE_BUILD)/sram-hold-fast.log $(PCE_ROOT)/flow/sram_hold.tcl
+
+# Write the supply feed points under the chip's TopMetal2 grid, which sign-off takes as the supply sources
+.PHONY: feed-points
+feed-points:
+	python3 $(PCE_ROOT)/scripts/feed_points.py base --output $(PCE_ROOT)/signoff/pce_feed.toml
+	python3 $(PCE_ROOT)/scripts/feed_points.py trim --output $(PCE_ROOT)/signoff/pce_trim_feed.toml

@@ -87,3 +87,8 @@ min = 4.0
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 17
+
+# Outline fixed at RTL freeze: 47% starting utilization at 1.6:1 gives a die of 2,476.80 x 1,557.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 3857270

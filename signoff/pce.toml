@@ -1,5 +1,5 @@
 # Base revision of the phase-coherence engine
-include = "signoff/pce.limits.toml"
+include = ["signoff/pce.limits.toml", "signoff/pce_feed.toml"]
 design = "design.json"
 
 # Flow build folder and variant: base is the routed flow, eco its timing ECO (make eco), which is
