@@ -4,13 +4,15 @@ Integration notes
 The engine is delivered as a hardened block: a routed database with its GDS,
 a LEF abstract with pin positions, Liberty timing models for the slow, typical
 and fast corners, the final netlist, SPEF and the SDC of each mode. ``make
-views`` writes them under ``build/views/``.
+views`` writes them for both revisions under ``build/views/base/`` and
+``build/views/trim/`` (see `Hand-off views`_).
 
 Placement at the top
 --------------------
 
 The block is a rectangle of about 1.6:1, long side west to east. Its signal
-pins lie on Metal2 (north and south edges) and Metal3 (west and east edges).
+pins lie on Metal2 and Metal4 in turn on the north and south edges, and on
+Metal3 on the west and east edges.
 The ADC capture block connects on the west edge, the result link on the east
 edge, the sweep sequencer on the north edge and the register port, the clocks,
 the resets and the scan ports on the south edge. West and east pins stay out
@@ -83,3 +85,121 @@ stable from -0.5 to -46 dBFS. The bench runs use ``LOOP_GAINS`` = 0x0904 and
 flag flicker below about -30 dBFS. The
 ADC must mark receiver 0 with ``west_frame`` at least after every reset and
 resynchronize command.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both revisions, and ``make views-base`` or
+``make views-trim`` those of one. They are written from the revision's final
+database, which is the last round of its timing ECO, and from sign-off's
+extraction of that database. Each revision's folder under ``build/views/``
+contains the files below. The abstract and the three timing models are also
+kept in ``views/base/`` and ``views/trim/``, and the first line of each names
+the command that wrote it.
+
+=====================  ======================================  ==========================
+File                   Content                                 Mode and corner
+=====================  ======================================  ==========================
+``pce.odb``            routed database
+``pce.def``            routed design with its fill
+``pce.gds``            layout with the SRAM layouts merged
+``pce.lef``            abstract with pins and obstructions
+``pce.v``              final netlist without fill cells
+``pce_CORNER.spef``    extracted parasitics                    one file a corner
+``pce_CORNER.lib``     timing model                            func, one corner a session
+``pce_func.sdc``       constraints of functional operation     func, three corners loaded
+``pce_shift.sdc``      constraints of scan shift               shift, three corners loaded
+=====================  ======================================  ==========================
+
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``. At
+the fast corner the SRAMs are timed with the kit's ``fast_1p32V_m55C`` view.
+
+Abstract
+~~~~~~~~
+
+The abstract gives the outline, every signal pin, and the supply pins ``VDD``
+and ``VSS`` as TopMetal1 stripes. Metal1 to TopMetal1 are obstructed over the
+whole outline, so you route over the block on TopMetal2 alone and reach the
+supply pins through TopVia2. The abstract carries no antenna figures, so the
+chip's antenna check does not see the gates behind the block's pins. Before
+global routing, place an ``sg13g2_antennanp`` beside each input pin of the
+block and beside each gate that an output of the block drives.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an OpenROAD session that
+loads only its corner's libraries and SPEF. With several corners loaded, the
+fast model would take the slow corner's clock-to-output and hide hold misses
+at the chip. The clocks are propagated through the block's own tree. The
+models are written in the functional mode with ``scan_enable`` and
+``test_mode`` left free, as the flow times them, so the scan ports and test
+controls keep their arcs. The port drivers and loads of the block constraints
+are left out, because the chip supplies its own. The ``sg13g2_buf_2`` at
+``clk_core`` would otherwise add about 0.5 ns to every arc at the slow corner,
+and the 20 fF load would shift every output table by about 0.09 ns. The
+models hold nominal delays without the 5% on-chip variation, so derate the
+block at the chip as you derate its cells.
+
+The models carry the block's clock latency from its clock pins to its
+registers. Port budgets count from the mean register arrival, so the chip's
+tree should reach the block's clock pins that much earlier than the chip's
+own registers. The figures are those of the models in ``views/``, in ns as
+the earliest, mean and latest arrival of a rising edge at the registers.
+
+=========  ==========  ======================  ======================  ======================
+Revision   Clock       slow_1p08V_125C         typ_1p20V_25C           fast_1p32V_m40C
+=========  ==========  ======================  ======================  ======================
+base       clk_core    1.025, 2.093, 2.747     0.681, 1.375, 1.838     0.487, 0.972, 1.334
+base       clk_csr     0.398, 0.412, 0.436     0.259, 0.276, 0.301     0.182, 0.200, 0.225
+trim       clk_core    1.141, 2.100, 2.545     0.763, 1.375, 1.684     0.554, 0.970, 1.226
+trim       clk_csr     0.453, 0.465, 0.485     0.296, 0.306, 0.322     0.211, 0.219, 0.233
+=========  ==========  ======================  ======================  ======================
+
+``make views`` ends with ``scripts/views_check.py``. It fails unless every
+clock latency and clock-to-output falls from the slow to the typical to the
+fast model, every model has the abstract's pins, and the abstract has its
+supply pins on TopMetal1 alone and no obstruction on TopMetal2. ``make
+views-check-probe`` runs it with the slow model in place of the fast one,
+which it must fail.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is what the timer holds after it reads
+``constraints/pce_func.sdc`` or ``constraints/pce_shift.sdc`` on the routed
+database with the tree built, as ``write_sdc`` gives it. The functional SDC
+holds ``scan_enable`` and ``test_mode`` low, and the shift SDC holds them and
+both resets high. Port budgets count from the clock pin of one register near
+the mean arrival (``-reference_pin``), chosen with the three corners loaded so
+that it suits each. Use these files to time the block flat with ``pce.v`` and
+the SPEF of each corner. They keep the ``sg13g2_buf_2`` drivers and 20 fF
+loads at the ports that sign-off assumes.
+
+Netlist, parasitics and layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pce.v`` is the final netlist with its tie cells and antenna diodes and
+without fill cells. It has no supply ports. Each SPEF is sign-off's
+extraction of the final database at its corner, with the netlist's net
+names. ``pce.odb`` and ``pce.def`` hold the routed design with its fill, and
+``pce.gds`` is the flow's final layout.
+
+``make views`` runs its own extraction of each revision under
+``build/views/extraction/`` unless you name a folder of SPEF files
+(``PCE_BASE_SPEF``, ``PCE_TRIM_SPEF``), such as the ``parasitics`` folder of a
+sign-off run. ``PCE_BASE_FINAL`` and ``PCE_TRIM_FINAL`` name the final
+databases, and the GDS is taken from beside each. A model session stops on
+a loaded net without parasitics, which is the sign of a SPEF from another
+database, and ``make views-spef-probe`` shows it doing so. ``make views-update``
+copies the abstracts and models into ``views/``, and sign-off's rebuilt check
+holds the copies equal to the ones just built.
+
+Revisions
+~~~~~~~~~
+
+The trimmed revision is 124.74 um shorter from the north, 2476.80 x 1432.62
+um against 2476.80 x 1557.36 um. Its 15 sequencer pins (``seq_``) are 124.74
+um lower on the same layer and x coordinate, and the other 236 signal pins
+keep their positions. The timing of the two revisions' models will be
+compared here once both final databases are built.
