@@ -34,27 +34,46 @@ include tests/checks.mk
 -include flow/views.mk
 -include eco/eco.mk
 
-# Rebuild through GDS and the timing ECO, then run the full sign-off and the project's own checks on the
-# final database, which is the ECO variant's. Every check runs even when one before it fails. Only
-# SIGNOFF PASS counts as a pass, since an OPEN verdict also exits with 0.
+# Rebuild both revisions and sign them off: the base through its ECO, then its sign-off beside the
+# trimmed ECO, which starts from the base's final database, then the trimmed revision's sign-off, the
+# views of both, and the project's own checks on each final database. Every check runs even when one
+# before it fails. Only SIGNOFF PASS counts as a pass, since an OPEN verdict also exits with 0.
 PCE_FINAL_DATABASE = $(PCE_BUILD)/$(PCE_ECO_RESULTS)/6_final.odb
+PCE_TRIM_FINAL_DATABASE = $(PCE_TRIM_DIR)/$(PCE_ECO_RESULTS)/6_final.odb
 PCE_SIGNOFF_SUMMARY = build/signoff/summary.txt
 
 signoff_check = echo "== $(1)"; if $(2); then echo "pass  $(1)" >> $(PCE_SIGNOFF_SUMMARY); \
   else echo "FAIL  $(1)" >> $(PCE_SIGNOFF_SUMMARY); fi
 
-signoff: eco
-	@mkdir -p build/signoff && rm -f $(PCE_SIGNOFF_SUMMARY)
+.PHONY: signoff-base signoff-trim
+signoff-base:
 	@$(call signoff_check,signoff run signoff/pce.toml,$(SIGNOFF) run signoff/pce.toml -j $(NUM_CORES) -D flow=$(PCE_BUILD) \
-	  -D variant=eco $(SIGNOFF_ARGS) && \
-	  grep -qs '"verdict": "PASS"' build/signoff/pce/report.json)
-	@$(call signoff_check,scan shift on the final database,$(MAKE) --no-print-directory scan-check \
+	  -D variant=eco $(SIGNOFF_ARGS) && grep -qs '"verdict": "PASS"' build/signoff/pce/report.json)
+
+signoff-trim:
+	@$(call signoff_check,signoff run signoff/pce_trim.toml,$(SIGNOFF) run signoff/pce_trim.toml -j $(NUM_CORES) \
+	  -D flow=$(PCE_TRIM_DIR) -D base=$(PCE_BUILD) -D variant=eco $(SIGNOFF_ARGS) && \
+	  grep -qs '"verdict": "PASS"' build/signoff/pce_trim/report.json)
+
+signoff:
+	@mkdir -p build/signoff && rm -f $(PCE_SIGNOFF_SUMMARY)
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -j 2 signoff-base trim
+	@test -s $(PCE_TRIM_FINAL_DATABASE) || echo "FAIL  trimmed ECO" >> $(PCE_SIGNOFF_SUMMARY)
+	@test ! -s $(PCE_TRIM_FINAL_DATABASE) || $(MAKE) --no-print-directory signoff-trim
+	@$(call signoff_check,views of both revisions,$(MAKE) --no-print-directory views \
+	  PCE_BASE_SPEF=build/signoff/pce/parasitics PCE_TRIM_SPEF=build/signoff/pce_trim/parasitics)
+	@$(call signoff_check,scan shift on the base final database,$(MAKE) --no-print-directory scan-check \
 	  SCAN_DATABASE=$(PCE_FINAL_DATABASE))
+	@$(call signoff_check,scan shift on the trimmed final database,$(MAKE) --no-print-directory scan-check \
+	  SCAN_DATABASE=$(PCE_TRIM_FINAL_DATABASE))
 	@$(call signoff_check,four-state reset check,$(MAKE) --no-print-directory xcheck)
-	@$(call signoff_check,floorplan and scan plan on the final database,$(MAKE) --no-print-directory check-floorplan \
-	  FLOORPLAN_DATABASE=$(PCE_ECO_RESULTS)/6_final.odb)
+	@$(call signoff_check,floorplan and scan plan on the base final database,$(MAKE) --no-print-directory \
+	  check-floorplan FLOORPLAN_DATABASE=$(PCE_ECO_RESULTS)/6_final.odb)
+	@$(call signoff_check,floorplan and scan plan on the trimmed final database,python3 scripts/check_floorplan.py \
+	  $(PCE_TRIM_DIR) --revision trim --cell-area $(PCE_BUILD)/cell_area.txt --database $(PCE_ECO_RESULTS)/6_final.odb)
+	@$(call signoff_check,pins of the kept edges,$(MAKE) --no-print-directory compare-pins)
 	@echo "== summary"
-	@grep -os '"verdict": "[A-Z]*"' build/signoff/pce/report.json || echo "no sign-off report"
 	@cat $(PCE_SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(PCE_SIGNOFF_SUMMARY)
 

@@ -132,6 +132,26 @@ proc pce_targets {} {
       lappend targets [list drive $name]
     }
   }
+  # OpenSTA reports no capacitance limit at an SRAM output here, though the SRAM views give one (64 fF
+  # at the slow corner) and sign-off holds the pins to it. With PCE_ECO_SRAM_OUTPUT_CAP set (pF), each
+  # SRAM output whose net carries more gets a buffer beside it.
+  if {[info exists ::env(PCE_ECO_SRAM_OUTPUT_CAP)] && $::env(PCE_ECO_SRAM_OUTPUT_CAP) ne ""} {
+    foreach pin [get_pins -hierarchical */A_DOUT*] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1 || [dict exists $seen [get_full_name $net]]} {
+        continue
+      }
+      if {![regexp {Total capacitance: [0-9.e-]+-([0-9.e-]+)} [pce_report_text report_net -digits 6 [get_full_name $net]] -> load]} {
+        utl::error FLW 952 "no capacitance reported for net [get_full_name $net]"
+      }
+      if {$load > $::env(PCE_ECO_SRAM_OUTPUT_CAP)} {
+        dict set seen [get_full_name $net] 1
+        puts [format "eco: SRAM output %s drives %.1f fF" [get_full_name $pin] [expr {$load * 1000}]]
+        lappend targets [list drive [get_full_name $pin]]
+      }
+    }
+  }
+
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]

@@ -105,17 +105,19 @@ $(PCE_BUILD)/finish.done: $(PCE_BUILD)/stamps/finish.sha
 	$(call orfs,$(PCE_BUILD),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 	touch $@
 
-# Timing ECO on the routed database in two rounds, each a flow variant of its own: eco1 from the
-# finished database, eco from eco1. Each round reads signoff's extraction of its starting database for
-# every corner, and flow/eco.tcl repairs slew, capacitance, fanout, setup and hold against it and
-# routes the changed nets again. A second round is needed because the first decides its buffers on the
-# old wires. The flow's final report and GDS follow the last round. Only the SPEF files of those
-# signoff runs are used, not their verdicts.
+# Timing ECO on the routed database in three rounds, each a flow variant of its own: eco1 from the
+# finished database, eco2 from eco1 and eco from eco2. Each round reads signoff's extraction of its
+# starting database for every corner, and flow/eco.tcl repairs slew, capacitance, fanout, setup and
+# hold against it and routes the changed nets again. Each round decides its buffers on the old wires,
+# so the next one mends what the new wires changed: after two rounds of commit 8480cd5 one SRAM output
+# was 1 fF over its capacitance limit. The flow's final report and GDS follow the last round. Only the
+# SPEF files of those signoff runs are used, not their verdicts.
 PCE_ECO_RESULTS = results/ihp-sg13g2/pce/eco
 PCE_ECO_SETUP_MARGIN ?= 0.1
 PCE_ECO_HOLD_MARGIN ?= 0.03
 PCE_ECO_SLOW_EDGE ?= 0.8
 PCE_ECO_CLOCK_EDGE ?= 0.2
+PCE_ECO_SRAM_OUTPUT_CAP ?= 0.060
 PCE_ECO_INPUTS = $(PCE_ROOT)/flow/eco.tcl $(PCE_ROOT)/flow/config.mk
 PCE_SIGNOFF_CONFIG ?= signoff/pce.toml
 
@@ -133,7 +135,7 @@ define eco_round
 	  -D variant=$(1) --out $(PCE_BUILD)/$(2)-parasitics > $(PCE_BUILD)/$(2)-parasitics.log 2>&1
 	test -s $(PCE_BUILD)/$(2)-parasitics/parasitics/slow_1p08V_125C.spef
 	test -s $(PCE_BUILD)/$(2)-parasitics/parasitics/fast_1p32V_m40C.spef
-	PCE_SPEF_DIR=$(PCE_BUILD)/$(2)-parasitics/parasitics PCE_ECO_SETUP_MARGIN=$(PCE_ECO_SETUP_MARGIN) \
+	$(3) PCE_SPEF_DIR=$(PCE_BUILD)/$(2)-parasitics/parasitics PCE_ECO_SETUP_MARGIN=$(PCE_ECO_SETUP_MARGIN) \
 	  PCE_ECO_HOLD_MARGIN=$(PCE_ECO_HOLD_MARGIN) PCE_ECO_SLOW_EDGE=$(PCE_ECO_SLOW_EDGE) PCE_ECO_CLOCK_EDGE=$(PCE_ECO_CLOCK_EDGE) \
 	  SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 \
 	  $(call orfs,$(PCE_BUILD),run RUN_SCRIPT=$(PCE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=$(2))
@@ -141,13 +143,16 @@ define eco_round
 endef
 
 $(PCE_BUILD)/stamps/eco.sha: $(PCE_BUILD)/finish.done pce-force
-	@$(call digest,$@,$(PCE_ECO_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/6_final.odb,$(PCE_ECO_SETUP_MARGIN) $(PCE_ECO_HOLD_MARGIN) $(PCE_ECO_SLOW_EDGE) $(PCE_ECO_CLOCK_EDGE))
+	@$(call digest,$@,$(PCE_ECO_INPUTS) $(PCE_BUILD)/$(PCE_RESULTS)/6_final.odb,$(PCE_ECO_SETUP_MARGIN) $(PCE_ECO_HOLD_MARGIN) $(PCE_ECO_SLOW_EDGE) $(PCE_ECO_CLOCK_EDGE) rounds 3 $(PCE_ECO_SRAM_OUTPUT_CAP))
 
 $(PCE_BUILD)/eco.done: $(PCE_BUILD)/stamps/eco.sha
 	$(call eco_round,base,eco1)
 	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/eco1/6_1_fill.odb $(PCE_BUILD)/results/ihp-sg13g2/pce/eco1/6_final.odb
 	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/eco1/6_1_fill.sdc $(PCE_BUILD)/results/ihp-sg13g2/pce/eco1/6_final.sdc
-	$(call eco_round,eco1,eco)
+	$(call eco_round,eco1,eco2)
+	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/eco2/6_1_fill.odb $(PCE_BUILD)/results/ihp-sg13g2/pce/eco2/6_final.odb
+	cp $(PCE_BUILD)/results/ihp-sg13g2/pce/eco2/6_1_fill.sdc $(PCE_BUILD)/results/ihp-sg13g2/pce/eco2/6_final.sdc
+	$(call eco_round,eco2,eco,PCE_ECO_SRAM_OUTPUT_CAP=$(PCE_ECO_SRAM_OUTPUT_CAP))
 	$(call orfs,$(PCE_BUILD),do-6_final.sdc do-6_report do-gds FLOW_VARIANT=eco)
 	touch $@
 

@@ -91,5 +91,25 @@ The new tree costs 35 hold buffers and 0.15 ns of setup at the tree stage,
 which global routing repaired (setup +0.001 ns, hold +0.051 ns, 0 overflow).
 The west high group has no tree tip nearby with the time it needs, so its
 root is fed over 1,182 um from ``clknet_2_3_2``. The trunk to the logic
-regions is still the builder's H-tree. Sign-off figures of the routed
-revision are in runs/route-base.rst.
+regions is still the builder's H-tree.
+
+On the routed tree alone
+------------------------
+
+``signoff run signoff/pce.toml --only clocks,slack -D variant=base`` on the
+finished database of commit 8480cd5, before any ECO round, reads port skew
+within the limit at every corner and mode::
+
+    port_skew/func/slow_1p08V_125C/clk_core: 0.20069 ns (at most 0.5), u_scheduler.sample[47]$_DFF_PN0_/CLK
+        at 2.351, mean 2.552; 0 of 185 port registers over
+    port_skew/func/typ_1p20V_25C/clk_core: 0.12725 ns (at most 0.5)
+    port_skew/func/fast_1p32V_m40C/clk_core: 0.10203 ns (at most 0.5)
+    port_skew/func/slow_1p08V_125C/clk_csr: 0.026626 ns (at most 0.6)
+
+The same check read 1.058 ns on the stock tree. Two other items failed
+there and are left to the ECO, as before: one register clock pin at 167 ps
+of slew at the typical corner (limit 150), on a leaf of the port 2 tracker's
+gated tree, and setup at -1.381 ns, worst into the lane 2 clock gate's enable
+from ``u_csr.u_register_file.enable`` (the stock tree's finished database
+read -1.278 ns). Sign-off figures of the revision after its ECO are in
+runs/route-base.rst.
