@@ -107,7 +107,12 @@ proc pce_insert {cell net loads pin kind} {
 proc pce_targets {} {
   set targets {}
   set seen [dict create]
-  foreach item [pce_violators] {
+
+  # The last round, with PCE_ECO_SRAM_OUTPUT_CAP set, applies the SRAM output rule alone. Its fanout
+  # check counts antenna diodes as loads, which sign-off does not, and in a third round it split a clock
+  # net by name and moved a clock gate 0.7 ns late.
+  set last_round [expr {[info exists ::env(PCE_ECO_SRAM_OUTPUT_CAP)] && $::env(PCE_ECO_SRAM_OUTPUT_CAP) ne ""}]
+  foreach item [expr {$last_round ? {} : [pce_violators]}] {
     lassign $item section name
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
@@ -135,7 +140,7 @@ proc pce_targets {} {
   # OpenSTA reports no capacitance limit at an SRAM output here, though the SRAM views give one (64 fF
   # at the slow corner) and sign-off holds the pins to it. With PCE_ECO_SRAM_OUTPUT_CAP set (pF), each
   # SRAM output whose net carries more gets a buffer beside it.
-  if {[info exists ::env(PCE_ECO_SRAM_OUTPUT_CAP)] && $::env(PCE_ECO_SRAM_OUTPUT_CAP) ne ""} {
+  if {$last_round} {
     foreach pin [get_pins -hierarchical */A_DOUT*] {
       set net [get_nets -quiet -of_objects $pin]
       if {[llength $net] != 1 || [dict exists $seen [get_full_name $net]]} {
@@ -152,7 +157,7 @@ proc pce_targets {} {
     }
   }
 
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0] {
+  foreach path [expr {$last_round ? {} : [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0.0]}] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $::env(PCE_ECO_SLOW_EDGE)} {
