@@ -101,10 +101,11 @@ names the bench run (``+test=NAME``), model study or flow run that covers it.
      - SRAM inputs failed hold at the slow corner with balanced clocks.
      - medium
      - The SRAM clocks are taken about 1.0 ns early from the tree.
-     - hold at the SRAM pins on the signed-off base database (two-round
-       ECO): +0.402 ns slow and +0.061 ns fast, none below 0, SRAM clocks
-       0.14 to 1.09 ns ahead of the register median at the slow corner
-       (``make sram-hold`` on sign-off's SPEF, runs/route-base.rst)
+     - hold at the SRAM pins on the base revision's final database (port
+       register leaves, three-round ECO, commit 8329887): +0.235 ns slow and
+       +0.032 ns fast, none below 0, SRAM clocks 0.32 to 1.00 ns ahead of
+       the register median at the slow corner (``make sram-hold`` on
+       sign-off's SPEF, runs/route-base.rst)
    * - R14
      - The tracker estimate was low.
      - medium

@@ -46,9 +46,11 @@ Each crossing is a feed point. ``scripts/feed_points.py`` lists them for each
 revision (1,386 for VDD and 1,340 for VSS in the base revision, 1,254 and
 1,273 in the trimmed one), and sign-off takes the list from
 ``signoff/pce_feed.toml`` as the supply sources. At the sign-off workload
-(40.4 mW, typical corner) the static drop with this feed is 0.09% of the
-supply on either rail, against a limit of 3% per rail, so the chip may spend
-almost all of its own budget above the block. The drop is this small because
+(40.0 mW, typical corner, an estimate from a typical-corner model and
+zero-delay activity) the static drop with this feed is 0.06% of the supply on
+VDD and 0.05% on VSS (sign-off of the base revision, commit 8329887),
+against a limit of 3% per rail, so the chip may spend almost all of its own
+budget above the block. The drop is this small because
 the supply current, about 34 mA, spreads over 66 straps of each net, each fed
 every 75.6 um.
 
@@ -94,8 +96,8 @@ Hand-off views
 database, which is the last round of its timing ECO, and from sign-off's
 extraction of that database. Each revision's folder under ``build/views/``
 contains the files below. The abstract and the three timing models are also
-kept in ``views/base/`` and ``views/trim/``, and the first line of each names
-the command that wrote it.
+kept in ``views/base/`` (and in ``views/trim/`` once the trimmed revision is
+built), and the first line of each names the command that wrote it.
 
 =====================  ======================================  ==========================
 File                   Content                                 Mode and corner
@@ -145,15 +147,15 @@ The models carry the block's clock latency from its clock pins to its
 registers. Port budgets count from the mean register arrival, so the chip's
 tree should reach the block's clock pins that much earlier than the chip's
 own registers. The figures are those of the models in ``views/``, in ns as
-the earliest, mean and latest arrival of a rising edge at the registers.
+the earliest, mean and latest arrival of a rising edge at the registers,
+from the base revision's final database of commit 8329887. The trimmed
+revision's models are not built yet, since its final database is not.
 
 =========  ==========  ======================  ======================  ======================
 Revision   Clock       slow_1p08V_125C         typ_1p20V_25C           fast_1p32V_m40C
 =========  ==========  ======================  ======================  ======================
-base       clk_core    1.025, 2.093, 2.747     0.681, 1.375, 1.838     0.487, 0.972, 1.334
-base       clk_csr     0.398, 0.412, 0.436     0.259, 0.276, 0.301     0.182, 0.200, 0.225
-trim       clk_core    1.141, 2.100, 2.545     0.763, 1.375, 1.684     0.554, 0.970, 1.226
-trim       clk_csr     0.453, 0.465, 0.485     0.296, 0.306, 0.322     0.211, 0.219, 0.233
+base       clk_core    1.106, 2.062, 2.457     0.730, 1.342, 1.622     0.525, 0.942, 1.163
+base       clk_csr     0.393, 0.408, 0.435     0.256, 0.272, 0.299     0.179, 0.197, 0.223
 =========  ==========  ======================  ======================  ======================
 
 ``make views`` ends with ``scripts/views_check.py``. It fails unless every
@@ -201,5 +203,7 @@ Revisions
 The trimmed revision is 124.74 um shorter from the north, 2476.80 x 1432.62
 um against 2476.80 x 1557.36 um. Its 15 sequencer pins (``seq_``) are 124.74
 um lower on the same layer and x coordinate, and the other 236 signal pins
-keep their positions. The timing of the two revisions' models will be
-compared here once both final databases are built.
+keep their positions, which ``make compare-pins`` shows. Its logic, registers
+and scan chains are the base revision's. Buffers, sizes, hold cells and the
+power grid differ, and so will its clock latency, which its own models will
+carry.

@@ -27,6 +27,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Hand-off views of the base revision (make views), committed and built
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/views/base/*.lib"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
