@@ -1,0 +1,71 @@
+# Trimmed revision of the phase-coherence engine, an ECO on the base database
+include = ["signoff/pce.limits.toml", "signoff/pce_trim_feed.toml"]
+design = "design.json"
+
+# Trimmed flow folder and variant (make trim), and the base flow folder whose synthesis and final
+# database the ECO starts from (-D flow=build/NAME -D base=build/NAME)
+[vars]
+flow = "build/trim"
+variant = "eco"
+base = "build/flow"
+
+[files]
+synth = "$base/results/ihp-sg13g2/pce/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/pce/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/pce/$variant/6_final.gds"
+
+[frozen]
+start = "$base/results/ihp-sg13g2/pce/eco/6_final.odb"
+keep = ["logic", "pin_order", "pins"]
+except = ["seq_*"]
+reason = "the sequencer pins (seq_*) move down with the north edge, which loses a strip of 124.74 um; they keep their layer, x and order"
+
+# Trimmed outline: 2,476.80 x 1,432.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 3548314
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pce_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL declares the ports and ties scan_out low"
+
+[power]
+workload = "test=workload"
+
+# Register port crossings (interface specification, register handshake)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_front.request_level", "u_csr.u_register_file.acknowledge_level"]
+reason = "four-phase handshake levels, each into a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+modes = ["func"]
+reason = "the register reset also clears the core side of the register port through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_front.request_address", "u_csr.u_front.request_write", "u_csr.u_front.request_write_data"]
+reason = "held from the request level's rise to the acknowledge; the core reads them only once the synchronized request level is high (assertion in pce_csr_front)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_register_file.response_read_data", "u_csr.u_register_file.response_error"]
+reason = "held from the acknowledge level's rise to the next request; the register port takes them only once the synchronized acknowledge level is high"
