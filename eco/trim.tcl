@@ -69,9 +69,12 @@ foreach inst [$block getInsts] {
     set old_box($index) [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
   }
 }
+if {[array size old_box] != 4} {
+  utl::error FLW 961 "found [array size old_box] state SRAMs in the start database, expected 4"
+}
 set strip [pce_um $::pce_strip]
 if {$old_top - [pce_um [lindex $::pce_core 3]] != $strip} {
-  utl::error FLW 961 "the start database's core top [expr {$old_top / double($dbu)}] is not the trimmed one plus the strip"
+  utl::error FLW 962 "the start database's core top [expr {$old_top / double($dbu)}] is not the trimmed one plus the strip"
 }
 
 # Move standard cells by y alone, in three columns. Each column keeps its south part, its north part

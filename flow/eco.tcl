@@ -137,9 +137,9 @@ proc pce_targets {} {
       lappend targets [list drive $name]
     }
   }
-  # OpenSTA reports no capacitance limit at an SRAM output here, though the SRAM views give one (64 fF
-  # at the slow corner) and sign-off holds the pins to it. With PCE_ECO_SRAM_OUTPUT_CAP set (pF), each
-  # SRAM output whose net carries more gets a buffer beside it.
+  # report_check_types -violators leaves out the SRAM outputs over their capacitance limit (64 fF at the
+  # slow corner), though the same report without -violators lists them, and sign-off holds the pins to
+  # it. With PCE_ECO_SRAM_OUTPUT_CAP set (pF), each SRAM output whose net carries more gets a buffer.
   if {$last_round} {
     foreach pin [get_pins -hierarchical */A_DOUT*] {
       set net [get_nets -quiet -of_objects $pin]

@@ -111,7 +111,7 @@ $(PCE_BUILD)/finish.done: $(PCE_BUILD)/stamps/finish.sha
 # hold against it and routes the changed nets again. Each round decides its buffers on the old wires,
 # so the second mends what the first one's wires changed. The third applies only the SRAM output rule
 # (PCE_ECO_SRAM_OUTPUT_CAP): after two rounds of commit 8480cd5 one SRAM output was 1 fF over its limit,
-# which the timer here does not report. The flow's final report and GDS follow the last round. Only
+# which the violator report here leaves out. The flow's final report and GDS follow the last round. Only
 # the SPEF files of those signoff runs are used, not their verdicts.
 PCE_ECO_RESULTS = results/ihp-sg13g2/pce/eco
 PCE_ECO_SETUP_MARGIN ?= 0.1
