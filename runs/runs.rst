@@ -145,3 +145,57 @@ the utilization of the core by cells and macros at the last stage reached.
      - 0
      - 0 (deck and sign-off routing)
      - 1,397,687 um2, 75.4%
+   * - Clock tree with port register leaves, tree stage (runs/clock-tree.rst)
+     - 8480cd5
+     - clock tree with repair
+     - +0.055
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - 1,397,687 um2
+   * - Base revision on the port register leaves, finished database before the ECO (sign-off clocks and slack only)
+     - 8480cd5
+     - GDS
+     - -1.381
+     - -12.92
+     - +0.010
+     - 0
+     - 0 router violations
+     - 1,397,687 um2
+   * - the same, two-round ECO (full sign-off stopped during drc)
+     - 8480cd5
+     - GDS, sign-off without drc
+     - +0.023
+     - 0
+     - +0.031
+     - 0
+     - not finished
+     - 1,397,687 um2
+   * - the same, third round with every rule (a clock net split by name)
+     - 2c84a50
+     - GDS, sign-off timing
+     - -0.730
+     - -34.69
+     - -0.714
+     - 0
+     - not run
+     - 1,397,687 um2
+   * - the same, third round with the SRAM output rule alone
+     - 8329887
+     - GDS and full sign-off
+     - +0.118
+     - 0
+     - +0.031
+     - 0
+     - drc not finished
+     - 1,397,687 um2
+   * - Trimmed revision as an ECO on the earlier base database, three ECO rounds, trial (runs/eco-trim.rst)
+     - d36b3ab
+     - GDS, sign-off without drc, lvs and power
+     - +0.106
+     - 0
+     - +0.032
+     - 0
+     - 0 router violations, deck not run
+     - 1,397,687 um2, 75.7%
