@@ -100,8 +100,13 @@ variant=eco`` (``make signoff-base``, signoff 1.6d) on the final database of
 commit 8329887, with the feed points of ``signoff/pce_feed.toml`` as the
 supply sources:
 
-The ``drc`` group was still running when this record was written. Every
-other group had passed.
+::
+
+    PASS  drc          3 of 3 items passed, 6094 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with signoff/pending empty.
 
 .. list-table::
    :header-rows: 1
@@ -118,23 +123,23 @@ other group had passed.
      - +0.031 ns (fast corner, ``u_scheduler.sample[24]`` to a lane 1 LO
        FIFO register); +0.171 ns at the slow corner
    * - port skew, ``clk_core``
-     - not yet written (the run had not ended) (limit 0.5); 0.201 ns on the finished database before
+     - 0.195 ns (limit 0.5); 0.201 ns on the finished database before
        the ECO
    * - clock slew, typical corner
-     - not yet written (the run had not ended) (limit 150 ps)
+     - 111 ps (limit 150 ps)
    * - clock latency, slow corner
-     - not yet written (the run had not ended)
+     - 2.55 ns (2.62 ns on the stock tree)
    * - placed cells, utilization of the core
-     - not yet written (the run had not ended)
+     - 112,428 cells, 69.5%
    * - wire length
-     - not yet written (the run had not ended)
+     - 5.76 m, 767,451 vias
    * - power, typical corner, workload activity
      - 40.0 mW (an estimate from a typical-corner model and zero-delay
        activity)
    * - static IR drop at the chip grid's feed points
      - 0.06% VDD, 0.05% VSS (1,386 and 1,340 points)
    * - DRC, router violations, LVS
-     - not finished, 0, clean with the SRAMs as black boxes
+     - 0, 0, clean with the SRAMs as black boxes
 
 The project's own checks on the same final database: ``make scan-check``
 shifts all nine chains at their traced lengths (SCAN PASS, 9 chains, 9,745

@@ -181,15 +181,15 @@ the utilization of the core by cells and macros at the last stage reached.
      - 0
      - not run
      - 1,397,687 um2
-   * - the same, third round with the SRAM output rule alone
+   * - the same, third round with the SRAM output rule alone: SIGNOFF PASS
      - 8329887
      - GDS and full sign-off
      - +0.118
      - 0
      - +0.031
      - 0
-     - drc not finished
-     - 1,397,687 um2
+     - 0 (deck and sign-off routing)
+     - 1,397,687 um2, 69.5%
    * - Trimmed revision as an ECO on the earlier base database, three ECO rounds, trial (runs/eco-trim.rst)
      - d36b3ab
      - GDS, sign-off without drc, lvs and power

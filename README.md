@@ -12,15 +12,12 @@ one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
 ## Status
 
-The base revision has been rebuilt on a clock tree that gives the port
-registers leaves of their own (runs/clock-tree.rst) and a three-round ECO,
-and run through sign-off against the chip grid's feed points
-(runs/route-base.rst).
-The full run on its final database (commit 8329887) had passed every group
-but `drc`, which was still running when this was written, so the base
-revision is not signed off on this database yet. The earlier database of
-commit 6b71093 was signed off on the stock tree, and runs/signoff.csv still
-holds that run's figures.
+The base revision is signed off. It has been rebuilt on a clock tree that
+gives the port registers leaves of their own (runs/clock-tree.rst) and a
+three-round ECO, and the full run on its final database (stage inputs of
+commit 8329887) ends in SIGNOFF PASS with `signoff/pending` empty, with the
+static IR drop read at the chip grid's feed points. Its figures are
+recorded in runs/signoff.csv (runs/route-base.rst).
 
 The trimmed revision is not signed off. It is now built as an ECO on a copy
 of the base revision's final database (`make trim`), with no new synthesis
@@ -53,15 +50,15 @@ otherwise. The block has one level, so its own timing is the flat timing.
 | core clock 115 MHz (8.695 ns), setup | +0.118 ns | +0.106 ns (trial) | base: sign-off of commit 8329887; trimmed: runs/eco-trim.rst |
 | hold, every corner and mode | +0.031 ns; SRAM inputs +0.235 ns slow, +0.032 ns fast | +0.032 ns (trial) | as above, and `make sram-hold` |
 | slew, capacitance, fanout, port buffers | no pin over its limit | no pin over its limit (trial, third round) | as above |
-| clock skew at the ports, clock slew | within the limits in the `clocks` group (0.5 ns, 150 ps; the figures come with the run's report, not yet written); 0.201 ns on the routed tree before any ECO | 0.438 ns (trial, earlier tree) | as above; runs/clock-tree.rst |
+| clock skew at the ports, clock slew | 0.195 ns (limit 0.5), 111 ps (limit 150); 0.201 ns on the routed tree before any ECO | 0.438 ns (trial, earlier tree) | as above; runs/clock-tree.rst |
 | routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations (trial) | as above |
-| DRC, LVS | DRC not finished; LVS clean with the SRAMs as black boxes | not run | as above |
+| DRC, LVS | 0 markers; LVS clean with the SRAMs as black boxes | not run | as above |
 | static IR drop within 3% per rail, at the chip grid's feed points | 0.06% VDD, 0.05% VSS (40.0 mW at the typical corner, an estimate) | not run | base: sign-off of commit 8329887 |
 | outline: die area | 3,857,269 um2 (goal at most 3,857,270) | 3,548,313 um2 (goal at most 3,548,314) | the outline; sign-off `goals` in the trial |
 | planned size: at most 96,000 logic cells | 89,429 (89,444 in sign-off's count) | the same netlist | runs/place-wrapped.rst |
 | full scan, nine chains | 9,745 flops, eight chains of 1,207 or 1,208 and one of 88, each shifts at its traced length | the same chains, SCAN PASS (trial) | `make scan-check` on the base's final database |
 | pins of the west, east and south edges unchanged, north pins in order | | PASS (trial) | `make compare-pins`, runs/eco-trim.rst |
-| signed off | not yet: every group but `drc` passed, `drc` still running | no | runs/signoff.csv |
+| signed off | SIGNOFF PASS, stage inputs of commit 8329887 | no | runs/signoff.csv |
 
 Verification: all eleven bench runs pass, the mutation check catches 30 of 30
 mutants and 20 of 20 in control logic, and coverage is 98.9% of lines and
