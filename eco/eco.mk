@@ -14,7 +14,7 @@ PCE_TRIM_SIGNOFF_CONFIG ?= signoff/pce_trim.toml
 PCE_TRIM_SIGNOFF_ARGS ?= -D base=$(PCE_TRIM_BASE)
 
 # Thread count of every trimmed stage, independent of NUM_CORES, so that a rerun routes the same way
-PCE_TRIM_CORES ?= 4
+PCE_TRIM_CORES ?= 8
 
 PCE_TRIM_RESULTS = $(PCE_TRIM_DIR)/results/ihp-sg13g2/pce
 PCE_TRIM_PLACE_INPUTS = $(PCE_ROOT)/eco/trim.tcl $(PCE_ROOT)/floorplan/macros.tcl $(PCE_ROOT)/floorplan/pdn.tcl \
