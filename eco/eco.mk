@@ -13,8 +13,9 @@ PCE_TRIM_OUTLINE ?= $(PCE_OUTLINE)
 PCE_TRIM_SIGNOFF_CONFIG ?= signoff/pce_trim.toml
 PCE_TRIM_SIGNOFF_ARGS ?= -D base=$(PCE_TRIM_BASE)
 
-# Thread count of every trimmed stage, independent of NUM_CORES, so that a rerun routes the same way
-PCE_TRIM_CORES ?= 8
+# Thread count of every trimmed stage, independent of NUM_CORES, so that a rerun routes the same way.
+# Ten, since make signoff runs the base's sign-off beside it on five.
+PCE_TRIM_CORES ?= 10
 
 PCE_TRIM_RESULTS = $(PCE_TRIM_DIR)/results/ihp-sg13g2/pce
 PCE_TRIM_PLACE_INPUTS = $(PCE_ROOT)/eco/trim.tcl $(PCE_ROOT)/floorplan/macros.tcl $(PCE_ROOT)/floorplan/pdn.tcl \
