@@ -69,3 +69,12 @@ reason = "held from the request level's rise to the acknowledge; the core reads 
 scheme = "qualified"
 from = ["u_csr.u_register_file.response_read_data", "u_csr.u_register_file.response_error"]
 reason = "held from the acknowledge level's rise to the next request; the register port takes them only once the synchronized acknowledge level is high"
+
+# Hand-off views of the trimmed revision (make views-trim)
+[[rebuilt]]
+committed = "views/trim/*.lef"
+built = "build/views/trim/*.lef"
+
+[[rebuilt]]
+committed = "views/trim/*.lib"
+built = "build/views/trim/*.lib"
