@@ -34,45 +34,86 @@ include tests/checks.mk
 -include flow/views.mk
 -include eco/eco.mk
 
-# Rebuild both revisions and sign them off: the base through its ECO, then its sign-off beside the
-# trimmed ECO, which starts from the base's final database, then the trimmed revision's sign-off, the
-# views of both, and the project's own checks on each final database. Every check runs even when one
-# before it fails. Only SIGNOFF PASS counts as a pass, since an OPEN verdict also exits with 0.
+# Rebuild both revisions and sign them off from a clean checkout. The base runs through its ECO alone
+# (8 threads). The trimmed ECO then starts from the base's final database (10 threads), and beside it
+# the base gets its views, its sign-off and its release run (5 threads) and the own checks on its final
+# database. Once the trimmed ECO is done, its views come first, since rebuilt compares them; then its
+# sign-off and release runs side by side (6 threads each) with the own checks on its final database,
+# the pin comparison and the probes of the checks that read routed databases. Every check runs even
+# when one before it fails. Only SIGNOFF PASS counts as a pass, since an OPEN verdict also exits with 0.
 PCE_FINAL_DATABASE = $(PCE_BUILD)/$(PCE_ECO_RESULTS)/6_final.odb
 PCE_TRIM_FINAL_DATABASE = $(PCE_TRIM_DIR)/$(PCE_ECO_RESULTS)/6_final.odb
 PCE_SIGNOFF_SUMMARY = build/signoff/summary.txt
+PCE_BASE_SIGNOFF = signoff/pce.toml -D flow=$(PCE_BUILD) -D variant=eco
+PCE_TRIM_SIGNOFF = signoff/pce_trim.toml -D flow=$(PCE_TRIM_DIR) -D base=$(PCE_BUILD) -D variant=eco
+SIGNOFF_CORES ?= $(NUM_CORES)
 
 signoff_check = echo "== $(1)"; if $(2); then echo "pass  $(1)" >> $(PCE_SIGNOFF_SUMMARY); \
   else echo "FAIL  $(1)" >> $(PCE_SIGNOFF_SUMMARY); fi
 
-.PHONY: signoff-base signoff-trim
+# One sign-off run of configuration $(1) into folder $(2) with extra arguments $(3)
+signoff_run = $(SIGNOFF) run $(1) -j $(SIGNOFF_CORES) --out $(2) $(3) $(SIGNOFF_ARGS) && \
+  grep -qs '"verdict": "PASS"' $(2)/report.json
+
+.PHONY: signoff-base signoff-trim release release-base release-trim signoff-base-side signoff-trim-side \
+  checks-base checks-trim
 signoff-base:
-	@$(call signoff_check,signoff run signoff/pce.toml,$(SIGNOFF) run signoff/pce.toml -j $(NUM_CORES) -D flow=$(PCE_BUILD) \
-	  -D variant=eco $(SIGNOFF_ARGS) && grep -qs '"verdict": "PASS"' build/signoff/pce/report.json)
+	@mkdir -p build/signoff
+	@$(call signoff_check,signoff run signoff/pce.toml,$(call signoff_run,$(PCE_BASE_SIGNOFF),build/signoff/pce))
 
 signoff-trim:
-	@$(call signoff_check,signoff run signoff/pce_trim.toml,$(SIGNOFF) run signoff/pce_trim.toml -j $(NUM_CORES) \
-	  -D flow=$(PCE_TRIM_DIR) -D base=$(PCE_BUILD) -D variant=eco $(SIGNOFF_ARGS) && \
-	  grep -qs '"verdict": "PASS"' build/signoff/pce_trim/report.json)
+	@mkdir -p build/signoff
+	@$(call signoff_check,signoff run signoff/pce_trim.toml,$(call signoff_run,$(PCE_TRIM_SIGNOFF),build/signoff/pce_trim))
+
+# The release bars on each configuration: nothing may be open
+release: release-base release-trim
+
+release-base:
+	@mkdir -p build/signoff
+	@$(call signoff_check,signoff run --release signoff/pce.toml,$(call signoff_run,$(PCE_BASE_SIGNOFF),build/signoff/pce_release,--release))
+
+release-trim:
+	@mkdir -p build/signoff
+	@$(call signoff_check,signoff run --release signoff/pce_trim.toml,$(call signoff_run,$(PCE_TRIM_SIGNOFF),build/signoff/pce_trim_release,--release))
+
+# Own checks on the base final database
+checks-base:
+	@$(call signoff_check,scan shift on the base final database,python3 scripts/scan_shift_check.py \
+	  $(PCE_FINAL_DATABASE) --build build/checks/scan_base)
+	@$(call signoff_check,four-state reset check,$(MAKE) --no-print-directory xcheck)
+	@$(call signoff_check,floorplan and scan plan on the base final database,python3 scripts/check_floorplan.py \
+	  $(PCE_BUILD) --database $(PCE_ECO_RESULTS)/6_final.odb)
+
+# Own checks on the trimmed final database, the pin comparison, and the probes that need routed databases
+checks-trim:
+	@$(call signoff_check,scan shift on the trimmed final database,python3 scripts/scan_shift_check.py \
+	  $(PCE_TRIM_FINAL_DATABASE) --build build/checks/scan_trim)
+	@$(call signoff_check,floorplan and scan plan on the trimmed final database,python3 scripts/check_floorplan.py \
+	  $(PCE_TRIM_DIR) --revision trim --cell-area $(PCE_BUILD)/cell_area.txt --database $(PCE_ECO_RESULTS)/6_final.odb)
+	@$(call signoff_check,pins of the kept edges,$(MAKE) --no-print-directory compare-pins)
+	@$(call signoff_check,probe: pin comparison on a moved pin,$(MAKE) --no-print-directory compare-pins-probe)
+	@$(call signoff_check,probe: views check on a fast model that is the slow one,$(MAKE) --no-print-directory views-check-probe)
+	@$(call signoff_check,probe: timing model on a SPEF of the other revision,$(MAKE) --no-print-directory views-spef-probe)
+
+# Beside the trimmed ECO: the base's views, sign-off and release run, and its own checks
+signoff-base-side: SIGNOFF_CORES = 5
+signoff-base-side:
+	@$(call signoff_check,views of the base revision,$(MAKE) --no-print-directory views-base PCE_CORES=5)
+	@$(MAKE) --no-print-directory signoff-base SIGNOFF_CORES=5
+	@$(MAKE) --no-print-directory release-base SIGNOFF_CORES=5
+	@$(MAKE) --no-print-directory checks-base PCE_CORES=5
+
+# After the trimmed ECO: its views, then its sign-off and release runs beside its own checks
+signoff-trim-side:
+	@$(call signoff_check,views of the trimmed revision,$(MAKE) --no-print-directory views-trim)
+	@$(MAKE) --no-print-directory -j 3 signoff-trim release-trim checks-trim SIGNOFF_CORES=6 PCE_CORES=2
 
 signoff:
 	@mkdir -p build/signoff && rm -f $(PCE_SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory -j 2 signoff-base trim
+	$(MAKE) --no-print-directory -j 2 signoff-base-side trim
 	@test -s $(PCE_TRIM_FINAL_DATABASE) || echo "FAIL  trimmed ECO" >> $(PCE_SIGNOFF_SUMMARY)
-	@test ! -s $(PCE_TRIM_FINAL_DATABASE) || $(MAKE) --no-print-directory signoff-trim
-	@$(call signoff_check,views of both revisions,$(MAKE) --no-print-directory views \
-	  PCE_BASE_SPEF=build/signoff/pce/parasitics PCE_TRIM_SPEF=build/signoff/pce_trim/parasitics)
-	@$(call signoff_check,scan shift on the base final database,$(MAKE) --no-print-directory scan-check \
-	  SCAN_DATABASE=$(PCE_FINAL_DATABASE))
-	@$(call signoff_check,scan shift on the trimmed final database,$(MAKE) --no-print-directory scan-check \
-	  SCAN_DATABASE=$(PCE_TRIM_FINAL_DATABASE))
-	@$(call signoff_check,four-state reset check,$(MAKE) --no-print-directory xcheck)
-	@$(call signoff_check,floorplan and scan plan on the base final database,$(MAKE) --no-print-directory \
-	  check-floorplan FLOORPLAN_DATABASE=$(PCE_ECO_RESULTS)/6_final.odb)
-	@$(call signoff_check,floorplan and scan plan on the trimmed final database,python3 scripts/check_floorplan.py \
-	  $(PCE_TRIM_DIR) --revision trim --cell-area $(PCE_BUILD)/cell_area.txt --database $(PCE_ECO_RESULTS)/6_final.odb)
-	@$(call signoff_check,pins of the kept edges,$(MAKE) --no-print-directory compare-pins)
+	@test ! -s $(PCE_TRIM_FINAL_DATABASE) || $(MAKE) --no-print-directory signoff-trim-side
 	@echo "== summary"
 	@cat $(PCE_SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(PCE_SIGNOFF_SUMMARY)

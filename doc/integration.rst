@@ -96,8 +96,9 @@ Hand-off views
 database, which is the last round of its timing ECO, and from sign-off's
 extraction of that database. Each revision's folder under ``build/views/``
 contains the files below. The abstract and the three timing models are also
-kept in ``views/base/`` (and in ``views/trim/`` once the trimmed revision is
-built), and the first line of each names the command that wrote it.
+kept in ``views/base/`` and ``views/trim/``, and the first line of each names
+the command that wrote it. Sign-off's rebuilt check holds each revision's
+copies equal to the ones just built, in that revision's configuration.
 
 =====================  ======================================  ==========================
 File                   Content                                 Mode and corner
@@ -148,14 +149,18 @@ registers. Port budgets count from the mean register arrival, so the chip's
 tree should reach the block's clock pins that much earlier than the chip's
 own registers. The figures are those of the models in ``views/``, in ns as
 the earliest, mean and latest arrival of a rising edge at the registers,
-from the base revision's final database of commit 8329887. The trimmed
-revision's models are not built yet, since its final database is not.
+from each revision's final database: the base of commit 8329887 and the
+trimmed revision built by ``make trim`` from it (commit 687d810). The
+trimmed revision's tree is the base's, moved with its sinks and repaired,
+so its latencies are within 0.05 ns of the base's.
 
 =========  ==========  ======================  ======================  ======================
 Revision   Clock       slow_1p08V_125C         typ_1p20V_25C           fast_1p32V_m40C
 =========  ==========  ======================  ======================  ======================
 base       clk_core    1.106, 2.062, 2.457     0.730, 1.342, 1.622     0.525, 0.942, 1.163
 base       clk_csr     0.393, 0.408, 0.435     0.256, 0.272, 0.299     0.179, 0.197, 0.223
+trimmed    clk_core    1.121, 2.074, 2.500     0.739, 1.352, 1.658     0.531, 0.950, 1.190
+trimmed    clk_csr     0.391, 0.408, 0.434     0.254, 0.275, 0.301     0.178, 0.200, 0.227
 =========  ==========  ======================  ======================  ======================
 
 ``make views`` ends with ``scripts/views_check.py``. It fails unless every
@@ -203,7 +208,24 @@ Revisions
 The trimmed revision is 124.74 um shorter from the north, 2476.80 x 1432.62
 um against 2476.80 x 1557.36 um. Its 15 sequencer pins (``seq_``) are 124.74
 um lower on the same layer and x coordinate, and the other 236 signal pins
-keep their positions, which ``make compare-pins`` shows. Its logic, registers
-and scan chains are the base revision's. Buffers, sizes, hold cells and the
-power grid differ, and so will its clock latency, which its own models will
-carry.
+keep their positions, which ``make compare-pins`` shows. Its logic,
+registers and scan chains are the base revision's (sign-off's frozen and
+equiv checks). Buffers, sizes, hold cells, the power grid and the routing
+differ. Differences that the chip sees, from the sign-off runs of each
+revision (runs/route-base.rst, runs/eco-trim.rst):
+
+=====================================  ======================  ======================
+Figure                                 base                    trimmed
+=====================================  ======================  ======================
+die                                    2476.80 x 1557.36 um    2476.80 x 1432.62 um
+north state SRAMs (lower edge)         y 1,354.68 um           y 1,229.94 um
+sequencer pins (``seq_``), y           1,556.56 to 1,557.36    1,431.82 to 1,432.62
+feed points VDD, VSS                   1,386, 1,340            1,254, 1,273
+static IR drop VDD, VSS                0.06%, 0.05%            0.05%, 0.05%
+power (sign-off workload, estimate)    40.0 mW                 40.0 mW
+clk_core mean latency, slow, models   2.062 ns                2.074 ns
+port skew at the port registers        0.195 ns                0.215 ns
+=====================================  ======================  ======================
+
+Use each revision's own abstract, models, SDC and SPEF: the pins of the
+north edge and the clock latencies differ.

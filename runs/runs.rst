@@ -199,3 +199,21 @@ the utilization of the core by cells and macros at the last stage reached.
      - 0
      - 0 router violations, deck not run
      - 1,397,687 um2, 75.7%
+   * - Trimmed revision as an ECO on the rebuilt base's final database, ``make trim`` at ten threads: SIGNOFF PASS (runs/eco-trim.rst)
+     - 2e338fc
+     - GDS and full sign-off with --record
+     - +0.139
+     - 0
+     - +0.033
+     - 0
+     - 0 (deck with extra rules and sign-off routing)
+     - 1,397,687 um2, 75.7%
+   * - Base revision, release run (runs/release-1.0.rst)
+     - 3439a46
+     - ``signoff run --release``: SIGNOFF PASS
+     - +0.118
+     - 0
+     - +0.031
+     - 0
+     - 0 (deck without extra rules)
+     - 1,397,687 um2, 69.5%

@@ -25,6 +25,15 @@ reason = "the sequencer pins (seq_*) move down with the north edge, which loses 
 figure = "die_area_um2"
 max = 3548314
 
+# DRC runs the kit's main rule set with its density rules. The kit's extra rule set, which its DRC
+# documentation (SG13G2 Klayout-DRC, the note on rule sets) calls residual rules, not verified or tested
+# and slower, is left out, as sign-off leaves it out at a release of over 10,000 cells. On this block it
+# takes 92 of the 100 minutes of DRC, which a clean make signoff cannot spend on the trimmed revision's
+# critical path. Each revision passed the extra rules too, in a full run on its final database with this
+# key unset (runs/route-base.rst, runs/eco-trim.rst).
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pce_func.sdc"]

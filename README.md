@@ -12,25 +12,33 @@ one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
 ## Status
 
-The base revision is signed off. It has been rebuilt on a clock tree that
-gives the port registers leaves of their own (runs/clock-tree.rst) and a
-three-round ECO, and the full run on its final database (stage inputs of
-commit 8329887) ends in SIGNOFF PASS with `signoff/pending` empty, with the
-static IR drop read at the chip grid's feed points. Its figures are
-recorded in runs/signoff.csv (runs/route-base.rst).
+Both revisions are signed off, each on its own final database, and release
+1.0 has not been made yet.
 
-The trimmed revision is not signed off. It is now built as an ECO on a copy
-of the base revision's final database (`make trim`), with no new synthesis
-or scan stitching. A trial on the earlier base database kept every logic
-cell, register and scan connection (sign-off's `frozen` check with logic,
-pin order and pins, the sequencer pins excepted), kept every west, east and
-south pin in place (`make compare-pins`), and passed every sign-off group
-it ran after three ECO rounds (logic, placement, macros, grid, routing,
-antenna, timing, goals; runs/eco-trim.rst). Power, IR drop, DRC, LVS and
-the bench were not run on it. It has not been built on the rebuilt base,
-so it has no full sign-off run, record or views yet.
+- Base revision: the full run on its final database (stage inputs of commit
+  8329887) ends in SIGNOFF PASS with `signoff/pending` empty
+  (runs/route-base.rst), and `signoff run --release` on it (commit 3439a46)
+  ends in SIGNOFF PASS pce: 31 passed; not applicable: frozen, levels,
+  faults, in 25 minutes (runs/release-1.0.rst).
+- Trimmed revision: built by `make trim` as an ECO on a copy of the base's
+  final database, with no new synthesis or scan stitching. The full run on
+  its final database (commit 2e338fc) ends in SIGNOFF PASS pce_trim: 31
+  passed; not applicable: levels, faults, record, and recorded its figures
+  in runs/signoff.csv (runs/eco-trim.rst). Sign-off's `frozen` check holds
+  its logic, pin order and pins (sequencer pins excepted) to the base.
+- Not done: release 1.0 is one clean `make signoff` of both revisions with
+  every check passing, then the release runs; that run has not been made.
+  The figures below come from builds made stage by stage in one build
+  folder. A rebuild of the base in a clean checkout (commit 2e338fc) gave
+  bit-identical floorplan and placement databases and a synthesized netlist
+  that differs only in its source paths (runs/release-1.0.rst).
 
-Release 1.0 has not been made.
+DRC: both full runs above ran the kit's main, density and extra rules with
+no marker. The configurations now leave the extra rules out
+(`[decks] extra_rules = false`), as sign-off does at a release of over
+10,000 cells, because they take 92 of the base's 100 minutes of DRC and
+would keep a clean `make signoff` from its six hours; every other rule
+still runs on each revision in `make signoff` and at the release.
 
 ## Targets and results
 
@@ -41,24 +49,28 @@ netlist (core 2,456.64 x 1,534.68 um, die 2,476.80 x 1,557.36 um,
 the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
 uncertainty, on its own extraction of the routed database, unless a row says
 otherwise. The block has one level, so its own timing is the flat timing.
+Base figures: sign-off of the stage inputs of commit 8329887; trimmed
+figures: sign-off of commit 2e338fc; both in runs/signoff.csv.
 
 | target (specification) | base revision | trimmed revision | from |
 |---|---|---|---|
-| 4 samples per cycle in the sustained workload | 4.000 | same RTL | bench `workload`, sign-off of commit 8329887 |
-| last sample to last record beat within 17 cycles, the same for every point | 16 cycles | same RTL | bench `workload` and `sparse` |
+| 4 samples per cycle in the sustained workload | 4.000 | 4.000 (same RTL) | bench `workload` in each sign-off |
+| last sample to last record beat within 17 cycles, the same for every point | 16 cycles | 16 cycles | bench `workload` and `sparse` |
 | correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | same RTL | every bench run; fails on a late correction (`make check-probes`) |
-| core clock 115 MHz (8.695 ns), setup | +0.118 ns | +0.106 ns (trial) | base: sign-off of commit 8329887; trimmed: runs/eco-trim.rst |
-| hold, every corner and mode | +0.031 ns; SRAM inputs +0.235 ns slow, +0.032 ns fast | +0.032 ns (trial) | as above, and `make sram-hold` |
-| slew, capacitance, fanout, port buffers | no pin over its limit | no pin over its limit (trial, third round) | as above |
-| clock skew at the ports, clock slew | 0.195 ns (limit 0.5), 111 ps (limit 150); 0.201 ns on the routed tree before any ECO | 0.438 ns (trial, earlier tree) | as above; runs/clock-tree.rst |
-| routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations | 0 overflow, 0 router violations (trial) | as above |
-| DRC, LVS | 0 markers; LVS clean with the SRAMs as black boxes | not run | as above |
-| static IR drop within 3% per rail, at the chip grid's feed points | 0.06% VDD, 0.05% VSS (40.0 mW at the typical corner, an estimate) | not run | base: sign-off of commit 8329887 |
-| outline: die area | 3,857,269 um2 (goal at most 3,857,270) | 3,548,313 um2 (goal at most 3,548,314) | the outline; sign-off `goals` in the trial |
+| core clock 115 MHz (8.695 ns), setup | +0.118 ns | +0.139 ns | sign-off `slack` |
+| hold, every corner and mode | +0.031 ns; SRAM inputs +0.235 ns slow, +0.032 ns fast | +0.033 ns; SRAM inputs +0.490 ns slow, +0.191 ns fast | sign-off `slack`; `make sram-hold` |
+| slew, capacitance, fanout, port buffers | no pin over its limit | no pin over its limit | sign-off `electrical` |
+| clock skew at the ports, clock slew | 0.195 ns (limit 0.5), 111 ps (limit 150) | 0.215 ns, 101 ps | sign-off `clocks`; runs/clock-tree.rst |
+| routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations | the same | sign-off `routing`, `antenna` |
+| DRC, LVS | 0 markers (main, density and extra rules); LVS clean with the SRAMs as black boxes | the same | sign-off `drc`, `lvs` |
+| static IR drop within 3% per rail, at the chip grid's feed points | 0.06% VDD, 0.05% VSS | 0.05% VDD, 0.05% VSS | sign-off `ir` at 40.0 mW, typical corner (an estimate) |
+| outline: die area | 3,857,269 um2 (goal at most 3,857,270) | 3,548,313 um2 (goal at most 3,548,314) | sign-off `goals` |
 | planned size: at most 96,000 logic cells | 89,429 (89,444 in sign-off's count) | the same netlist | runs/place-wrapped.rst |
-| full scan, nine chains | 9,745 flops, eight chains of 1,207 or 1,208 and one of 88, each shifts at its traced length | the same chains, SCAN PASS (trial) | `make scan-check` on the base's final database |
-| pins of the west, east and south edges unchanged, north pins in order | | PASS (trial) | `make compare-pins`, runs/eco-trim.rst |
-| signed off | SIGNOFF PASS, stage inputs of commit 8329887 | no | runs/signoff.csv |
+| full scan, nine chains | 9,745 flops, eight chains of 1,207 or 1,208 and one of 88, each shifts at its traced length | the same chains, SCAN PASS | `scan_shift_check.py` on each final database |
+| only buffers, sizes and hold cells change in the trimmed revision | | 91 cells added, 0 removed, 53 resized; logic proved equal to the base | sign-off `frozen`, `equiv` |
+| pins of the west, east and south edges unchanged, north pins in order | | PASS: 61 west, 108 south, 67 east same, 15 north lowered by 124.74 um | `make compare-pins`, runs/eco-trim.rst |
+| views committed and equal to the built ones | 4 of 4 | 4 of 4 | sign-off `rebuilt` |
+| signed off | SIGNOFF PASS, and at `--release` | SIGNOFF PASS | runs/signoff.csv |
 
 Verification: all eleven bench runs pass, the mutation check catches 30 of 30
 mutants and 20 of 20 in control logic, and coverage is 98.9% of lines and
@@ -66,8 +78,9 @@ mutants and 20 of 20 in control logic, and coverage is 98.9% of lines and
 check-probes` shows each own check failing on a bad input: the reset check on
 an RTL copy without one reset, the deadline assertion on a late correction,
 the scan check on a swapped, dropped and SCE-tied flop, and the floorplan
-check on a flipped SRAM. `make views-check-probe` and `make
-compare-pins-probe` do the same for the views check and the pin comparison.
+check on a flipped SRAM. `make compare-pins-probe`, `make views-check-probe`
+and `make views-spef-probe` do the same for the pin comparison, the views
+check and the model session; `make signoff` runs these three.
 
 ## Size
 
@@ -97,7 +110,8 @@ Verilator. Other targets:
 | `make cts`, `make route`, `make finish` | clock tree with the port register leaves and early SRAM clocks, global and detailed route, fill and GDS |
 | `make eco` | three ECO rounds on the routed database against sign-off's parasitics, then report and GDS: the base revision's final database |
 | `make trim` | the trimmed revision as an ECO on a copy of the base revision's final database, then its own ECO rounds |
-| `make signoff` | rebuilds both revisions, runs `signoff` on each configuration, writes the views, and runs the own checks on each final database |
+| `make signoff` | rebuilds both revisions, writes the views, runs `signoff` and `signoff --release` on each configuration, and runs the own checks, the pin comparison and the routed-database probes |
+| `make release` | `signoff run --release` on both configurations |
 | `make views` | hand-off views of both revisions (`doc/integration.rst`) |
 | `make compare-pins` | the pins of the kept edges of both revisions, compared |
 | `make feed-points` | writes the supply feed points that sign-off takes as sources |
@@ -114,14 +128,21 @@ mutants and coverage, the flow through global placement with its checks
 (unconstrained endpoint, unmatched constraint, illegal macro, unconnected
 supply), `signoff --early`, the scan shift and the floorplan check on the
 global placement or its legalized copy, and the probes of every own check.
-It took 15.8 minutes at eight threads on this machine (flow pinned to five
-CPUs, source checks to three; `PCE_CI_CORES` changes the total). Detailed
+It took 16 minutes (958 s) on the CI runner at eight threads (flow pinned
+to five CPUs, source checks to three; `PCE_CI_CORES` changes the total). Detailed
 placement and its timing repair run in `make place` and `make signoff`, and
 so do the scan and floorplan checks on each final database.
 
-`make signoff` takes about six and a half hours from a clean checkout on
-this machine: the base through its ECO in about two and a half hours, then
-its sign-off beside the trimmed ECO, then the trimmed revision's sign-off.
+`make signoff` rebuilds both revisions from a clean checkout: the base
+through its ECO at eight threads (about 2 h 50 min on this machine, from
+the stage times of runs/route-base.rst), then the trimmed ECO at ten threads
+(2 h 2 min in runs/eco-trim.rst) beside the base's views, sign-off and
+release run and its own checks on five, then the trimmed revision's views
+(10 minutes) and its sign-off and release runs side by side (about 25
+minutes each without the DRC's extra rules) beside its own checks, the pin
+comparison and the probes. That adds up to about five and a half hours, an
+estimate until the clean run is made. `make release` runs only the two
+release runs. build/signoff/summary.txt lists every step as pass or FAIL.
 
 Tools the project needs, all installed on the machine: `signoff` (the
 project's sign-off command), OpenROAD-flow-scripts with the IHP SG13G2 kit,
