@@ -23,7 +23,18 @@ final database of the stage inputs of commit 8329887) took 25 minutes
 Trimmed revision, release run
 -----------------------------
 
-TRIM_RELEASE
+``make release-trim SIGNOFF_CORES=10`` (``signoff run signoff/pce_trim.toml
+--release -j 10 -D flow=build/trim -D base=build/flow -D variant=eco --out
+build/signoff/pce_trim_release``) on commit eaf3cbd, on the trimmed final
+database of runs/eco-trim.rst, took 18 minutes (LVS last at 1,056 s) and ended::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 374 s
+    PASS  drc          3 of 3 items passed, 1044 s
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          11 of 11 items passed, 1056 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pce_trim: 32 passed; not applicable: levels, faults
 
 Clean rebuild of the base
 -------------------------

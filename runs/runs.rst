@@ -217,3 +217,12 @@ the utilization of the core by cells and macros at the last stage reached.
      - 0
      - 0 (deck without extra rules)
      - 1,397,687 um2, 69.5%
+   * - Trimmed revision, release run (runs/release-1.0.rst)
+     - eaf3cbd
+     - ``signoff run --release``: SIGNOFF PASS
+     - +0.139
+     - 0
+     - +0.033
+     - 0
+     - 0 (deck without extra rules)
+     - 1,397,687 um2, 75.7%

@@ -24,8 +24,11 @@ Both revisions are signed off, each on its own final database, and release
   final database, with no new synthesis or scan stitching. The full run on
   its final database (commit 2e338fc) ends in SIGNOFF PASS pce_trim: 31
   passed; not applicable: levels, faults, record, and recorded its figures
-  in runs/signoff.csv (runs/eco-trim.rst). Sign-off's `frozen` check holds
-  its logic, pin order and pins (sequencer pins excepted) to the base.
+  in runs/signoff.csv (runs/eco-trim.rst), and `signoff run --release` on
+  it (commit eaf3cbd) ends in SIGNOFF PASS pce_trim: 32 passed; not
+  applicable: levels, faults (runs/release-1.0.rst). Sign-off's `frozen`
+  check holds its logic, pin order and pins (sequencer pins excepted) to
+  the base.
 - Not done: release 1.0 is one clean `make signoff` of both revisions with
   every check passing, then the release runs; that run has not been made.
   The figures below come from builds made stage by stage in one build
@@ -70,7 +73,7 @@ figures: sign-off of commit 2e338fc; both in runs/signoff.csv.
 | only buffers, sizes and hold cells change in the trimmed revision | | 91 cells added, 0 removed, 53 resized; logic proved equal to the base | sign-off `frozen`, `equiv` |
 | pins of the west, east and south edges unchanged, north pins in order | | PASS: 61 west, 108 south, 67 east same, 15 north lowered by 124.74 um | `make compare-pins`, runs/eco-trim.rst |
 | views committed and equal to the built ones | 4 of 4 | 4 of 4 | sign-off `rebuilt` |
-| signed off | SIGNOFF PASS, and at `--release` | SIGNOFF PASS | runs/signoff.csv |
+| signed off | SIGNOFF PASS, and at `--release` | SIGNOFF PASS, and at `--release` | runs/signoff.csv, runs/release-1.0.rst |
 
 Verification: all eleven bench runs pass, the mutation check catches 30 of 30
 mutants and 20 of 20 in control logic, and coverage is 98.9% of lines and
