@@ -18,8 +18,9 @@ PCE_OUTLINE_ARGS = $(if $(PCE_OUTLINE),$(PCE_OUTLINE),--cell-area $$(cat $(PCE_B
 PCE_REVISION ?= base
 PCE_REVISION_ARG = $(if $(filter trim,$(PCE_REVISION)),--trim)
 
-# Run a list of ORFS steps in one build folder
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PCE_ROOT)/flow/config.mk \
+# Run a list of ORFS steps in one build folder, one after the other: the flow's do- steps have no
+# prerequisites among themselves, so under make -j (as in make signoff) they would start together
+orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PCE_ROOT)/flow/config.mk \
   WORK_HOME=$(1) PCE_BUILD_DIR=$(1) PCE_OUTLINE_MK=$(1)/floorplan/outline.mk NUM_CORES=$(PCE_CORES) \
   $(if $(PCE_RTL),PCE_RTL="$(PCE_RTL)") $(2)
 
