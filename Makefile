@@ -76,10 +76,13 @@ release-trim:
 	@mkdir -p build/signoff
 	@$(call signoff_check,signoff run --release signoff/pce_trim.toml,$(call signoff_run,$(PCE_TRIM_SIGNOFF),build/signoff/pce_trim_release,--release))
 
+# The base's placement log with the stitching report: both revisions keep the chains stitched there
+PCE_STITCH_LOG = $(PCE_BUILD)/logs/ihp-sg13g2/pce/base/3_3_place_gp.log
+
 # Own checks on the base final database
 checks-base:
 	@$(call signoff_check,scan shift on the base final database,python3 scripts/scan_shift_check.py \
-	  $(PCE_FINAL_DATABASE) --build build/checks/scan_base)
+	  $(PCE_FINAL_DATABASE) --build build/checks/scan_base --stitch-log $(PCE_STITCH_LOG))
 	@$(call signoff_check,four-state reset check,$(MAKE) --no-print-directory xcheck)
 	@$(call signoff_check,floorplan and scan plan on the base final database,python3 scripts/check_floorplan.py \
 	  $(PCE_BUILD) --database $(PCE_ECO_RESULTS)/6_final.odb)
@@ -87,7 +90,7 @@ checks-base:
 # Own checks on the trimmed final database, the pin comparison, and the probes that need routed databases
 checks-trim:
 	@$(call signoff_check,scan shift on the trimmed final database,python3 scripts/scan_shift_check.py \
-	  $(PCE_TRIM_FINAL_DATABASE) --build build/checks/scan_trim)
+	  $(PCE_TRIM_FINAL_DATABASE) --build build/checks/scan_trim --stitch-log $(PCE_STITCH_LOG))
 	@$(call signoff_check,floorplan and scan plan on the trimmed final database,python3 scripts/check_floorplan.py \
 	  $(PCE_TRIM_DIR) --revision trim --cell-area $(PCE_BUILD)/cell_area.txt --database $(PCE_ECO_RESULTS)/6_final.odb)
 	@$(call signoff_check,pins of the kept edges,$(MAKE) --no-print-directory compare-pins)

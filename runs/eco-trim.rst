@@ -144,7 +144,7 @@ compares later runs of the trimmed revision with this one.
    * - static IR drop at the chip grid's feed points
      - 0.06% VDD, 0.05% VSS
      - 0.05% VDD (0.56 mV), 0.05% VSS (0.62 mV)
-   * - DRC markers (main, density and extra rules), LVS
+   * - DRC markers (main and extra rules; density rules not run), LVS
      - 0, clean
      - 0, clean
    * - router violations

@@ -226,3 +226,12 @@ the utilization of the core by cells and macros at the last stage reached.
      - 0
      - 0 (deck without extra rules)
      - 1,397,687 um2, 75.7%
+   * - Release 1.0: clean ``make signoff`` of both revisions, base and trimmed (runs/release-1.0.rst)
+     - 06a25ba
+     - both revisions rebuilt, views, sign-off and ``--release``: SIGNOFF PASS each
+     - +0.118 / +0.139
+     - 0
+     - +0.031 / +0.033
+     - 0
+     - 0 (deck without extra rules; density rules not run)
+     - 1,397,687 um2, 69.5% / 75.7%

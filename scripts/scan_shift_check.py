@@ -215,9 +215,15 @@ def check_structure(netlist, chains, stitch_lengths):
     return faults
 
 
-def read_stitch_lengths(database):
-    log = os.path.join(os.path.dirname(database).replace(os.sep + "results" + os.sep, os.sep + "logs" + os.sep),
-                       "3_3_place_gp.log")
+def read_stitch_lengths(database, log=None):
+    # A log named on the command line must hold the report; the one next to the database may be absent
+    # (an ECO's variant has no placement log), and then only the netlist's flop count is compared
+    named = log is not None
+    if not named:
+        log = os.path.join(os.path.dirname(database).replace(os.sep + "results" + os.sep, os.sep + "logs" + os.sep),
+                           "3_3_place_gp.log")
+    if named:
+        require(log, "stitching log")
     lengths = {}
     if os.path.isfile(log):
         with open(log) as handle:
@@ -227,6 +233,8 @@ def read_stitch_lengths(database):
                     lengths[int(match.group(1))] = int(match.group(2))
     if lengths:
         progress(f"stitching reported {len(lengths)} chains in {os.path.relpath(log, ROOT)}")
+    elif named:
+        raise CheckFailure(f"no stitching report in {log}")
     else:
         progress(f"no stitching report in {log}, so lengths are compared with the netlist's flop count alone")
     return lengths
@@ -335,6 +343,8 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "scan"))
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2",
                                                           "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"))
+    parser.add_argument("--stitch-log", help="placement log with the stitching report that the traced chain "
+                        "lengths must match (for a final database, the base revision's 3_3_place_gp.log)")
     parser.add_argument("--inject", choices=["swap", "drop", "sce"],
                         help="put one fault into a copy of the netlist to see the check fail")
     arguments = parser.parse_args()
@@ -366,7 +376,7 @@ def main():
         chains, faults = trace_chains(netlist)
     for index, (chain, parity) in enumerate(chains):
         progress(f"chain {index}: {len(chain)} flops traced{', inverted' if parity else ''}")
-    faults += check_structure(netlist, chains, read_stitch_lengths(database))
+    faults += check_structure(netlist, chains, read_stitch_lengths(database, arguments.stitch_log))
     for fault in faults:
         progress(f"fault: {fault}")
 

@@ -25,7 +25,8 @@ reason = "the sequencer pins (seq_*) move down with the north edge, which loses 
 figure = "die_area_um2"
 max = 3548314
 
-# DRC runs the kit's main rule set with its density rules. The kit's extra rule set, which its DRC
+# DRC runs the kit's main rule set. Its density rules are not run (decks.density unset): the flow
+# inserts no metal fill, so the block's GDS is not ready for them. The kit's extra rule set, which its DRC
 # documentation (SG13G2 Klayout-DRC, the note on rule sets) calls residual rules, not verified or tested
 # and slower, is left out, as sign-off leaves it out at a release of over 10,000 cells. On this block it
 # takes 92 of the 100 minutes of DRC, which a clean make signoff cannot spend on the trimmed revision's

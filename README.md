@@ -12,36 +12,50 @@ one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
 ## Status
 
-Both revisions are signed off, each on its own final database, and release
-1.0 has not been made yet.
+**Release 1.0 is commit 06a25ba, tagged v1.0.** One clean `make signoff` of
+that commit, in a fresh clone with an empty build folder, rebuilt both
+revisions, wrote their views and ended with both revisions at SIGNOFF PASS,
+both release runs at SIGNOFF PASS and every own check and probe passing
+(runs/release-1.0.rst):
 
-- Base revision: the full run on its final database (stage inputs of commit
-  8329887) ends in SIGNOFF PASS with `signoff/pending` empty
-  (runs/route-base.rst), and `signoff run --release` on it (commit 3439a46)
-  ends in SIGNOFF PASS pce: 31 passed; not applicable: frozen, levels,
-  faults, in 25 minutes (runs/release-1.0.rst).
-- Trimmed revision: built by `make trim` as an ECO on a copy of the base's
-  final database, with no new synthesis or scan stitching. The full run on
-  its final database (commit 2e338fc) ends in SIGNOFF PASS pce_trim: 31
-  passed; not applicable: levels, faults, record, and recorded its figures
-  in runs/signoff.csv (runs/eco-trim.rst), and `signoff run --release` on
-  it (commit eaf3cbd) ends in SIGNOFF PASS pce_trim: 32 passed; not
-  applicable: levels, faults (runs/release-1.0.rst). Sign-off's `frozen`
+- Base revision: SIGNOFF PASS pce: 31 passed; not applicable: frozen,
+  levels, faults; the same at `--release`.
+- Trimmed revision, an ECO on a copy of the base's final database with no
+  new synthesis or scan stitching: SIGNOFF PASS pce_trim: 32 passed; not
+  applicable: levels, faults; the same at `--release`. Sign-off's `frozen`
   check holds its logic, pin order and pins (sequencer pins excepted) to
   the base.
-- Not done: release 1.0 is one clean `make signoff` of both revisions with
-  every check passing, then the release runs; that run has not been made.
-  The figures below come from builds made stage by stage in one build
-  folder. A rebuild of the base in a clean checkout (commit 2e338fc) gave
-  bit-identical floorplan and placement databases and a synthesized netlist
-  that differs only in its source paths (runs/release-1.0.rst).
+- The run took two invocations of `make signoff` in the same clone: the
+  first (commit 91aedbc) built the base and the trimmed placement, then
+  failed at the trimmed route because the flow's steps started together
+  under `make -j`; the second, on 06a25ba, which runs them one after the
+  other, found those stages up to date by their input digests and ran the
+  rest and every check. 5 h 43 min from the clone to the last result.
+- The final databases of both revisions are bit-identical to those of the
+  earlier stage-by-stage build that was signed off with `--record`.
+- `signoff/pending` is empty.
+- After 06a25ba: the run records, this README, comments of the sign-off
+  configurations on density, and the scan shift check, which now takes the
+  base's placement log with the stitching report (`--stitch-log`) so that a
+  final database's chain lengths are compared with what stitching reported;
+  in the clean run it found no report beside the ECO's database and compared
+  them with the netlist's flop count only.
 
-DRC: both full runs above ran the kit's main, density and extra rules with
-no marker. The configurations now leave the extra rules out
-(`[decks] extra_rules = false`), as sign-off does at a release of over
-10,000 cells, because they take 92 of the base's 100 minutes of DRC and
-would keep a clean `make signoff` from its six hours; every other rule
-still runs on each revision in `make signoff` and at the release.
+Not signed off or not checked:
+
+- The kit's density rules are not run by either configuration
+  (`decks.density` unset) and the flow inserts no metal or active fill. A
+  trial with density on fails the base's final GDS on 12 rules: the global
+  Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 densities and the 800 um
+  window coverage of Metal2 to Metal5 (runs/release-1.0.rst). The GDS needs
+  fill, here or at the chip, before it meets them; this is open.
+- The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as
+  sign-off leaves them out at a release of over 10,000 cells, because they
+  take 92 of the base's 100 minutes of DRC and would keep `make signoff`
+  from its six hours. Both final databases passed them with no marker in
+  earlier full runs (runs/route-base.rst at the stage inputs of commit
+  8329887, runs/eco-trim.rst at commit 2e338fc).
+- The SRAMs are black boxes in DRC and LVS (the kit's macros).
 
 ## Targets and results
 
@@ -53,7 +67,9 @@ the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
 uncertainty, on its own extraction of the routed database, unless a row says
 otherwise. The block has one level, so its own timing is the flat timing.
 Base figures: sign-off of the stage inputs of commit 8329887; trimmed
-figures: sign-off of commit 2e338fc; both in runs/signoff.csv.
+figures: sign-off of commit 2e338fc; both in runs/signoff.csv. The clean
+run of release 1.0 (commit 06a25ba) gave the same figures from the same
+final databases (runs/release-1.0.rst).
 
 | target (specification) | base revision | trimmed revision | from |
 |---|---|---|---|
@@ -65,7 +81,7 @@ figures: sign-off of commit 2e338fc; both in runs/signoff.csv.
 | slew, capacitance, fanout, port buffers | no pin over its limit | no pin over its limit | sign-off `electrical` |
 | clock skew at the ports, clock slew | 0.195 ns (limit 0.5), 111 ps (limit 150) | 0.215 ns, 101 ps | sign-off `clocks`; runs/clock-tree.rst |
 | routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations | the same | sign-off `routing`, `antenna` |
-| DRC, LVS | 0 markers (main, density and extra rules); LVS clean with the SRAMs as black boxes | the same | sign-off `drc`, `lvs` |
+| DRC, LVS | 0 markers (main and extra rules; density rules not run, no fill); LVS clean with the SRAMs as black boxes | the same | sign-off `drc`, `lvs` |
 | static IR drop within 3% per rail, at the chip grid's feed points | 0.06% VDD, 0.05% VSS | 0.05% VDD, 0.05% VSS | sign-off `ir` at 40.0 mW, typical corner (an estimate) |
 | outline: die area | 3,857,269 um2 (goal at most 3,857,270) | 3,548,313 um2 (goal at most 3,548,314) | sign-off `goals` |
 | planned size: at most 96,000 logic cells | 89,429 (89,444 in sign-off's count) | the same netlist | runs/place-wrapped.rst |
@@ -137,15 +153,15 @@ placement and its timing repair run in `make place` and `make signoff`, and
 so do the scan and floorplan checks on each final database.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base
-through its ECO at eight threads (about 2 h 50 min on this machine, from
-the stage times of runs/route-base.rst), then the trimmed ECO at ten threads
-(2 h 2 min in runs/eco-trim.rst) beside the base's views, sign-off and
-release run and its own checks on five, then the trimmed revision's views
-(10 minutes) and its sign-off and release runs side by side (about 25
-minutes each without the DRC's extra rules) beside its own checks, the pin
-comparison and the probes. That adds up to about five and a half hours, an
-estimate until the clean run is made. `make release` runs only the two
-release runs. build/signoff/summary.txt lists every step as pass or FAIL.
+through its ECO at eight threads (2 h 36 min in the clean run of release
+1.0), then the trimmed ECO at ten threads (about 2 h) beside the base's
+views, sign-off and release run and its own checks on five, then the
+trimmed revision's views (9 minutes) and its sign-off and release runs side
+by side (26 minutes) beside its own checks, the pin comparison and the
+probes. Without the 27-minute stop after the failed first invocation, the
+clean run of release 1.0 would have taken about 5 h 16 min
+(runs/release-1.0.rst). `make release` runs only the two release runs.
+build/signoff/summary.txt lists every step as pass or FAIL.
 
 Tools the project needs, all installed on the machine: `signoff` (the
 project's sign-off command), OpenROAD-flow-scripts with the IHP SG13G2 kit,
