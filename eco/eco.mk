@@ -87,7 +87,7 @@ $(PCE_TRIM_DIR)/eco.done: $(PCE_TRIM_DIR)/stamps/eco.sha
 
 # Pins of the kept edges against the base
 PCE_PINS_BASE ?= $(PCE_TRIM_START)
-PCE_PINS_TRIM ?= $(PCE_TRIM_RESULTS)/eco/6_final.odb
+PCE_PINS_TRIM ?= $(PCE_TRIM_RESULTS)/fill/6_final.odb
 PCE_PINS_PROBE = $(PCE_TRIM_DIR)/pin-probe
 
 .PHONY: compare-pins compare-pins-probe

@@ -18,10 +18,11 @@ PCE_OUTLINE_ARGS = $(if $(PCE_OUTLINE),$(PCE_OUTLINE),--cell-area $$(cat $(PCE_B
 PCE_REVISION ?= base
 PCE_REVISION_ARG = $(if $(filter trim,$(PCE_REVISION)),--trim)
 
-# Run a list of ORFS steps in one build folder, one after the other: the flow's do- steps have no
-# prerequisites among themselves, so under make -j (as in make signoff) they would start together
+# Run a list of ORFS steps $(2) in build folder $(1), one after the other, on $(3) threads (PCE_CORES when
+# not given): the flow's do- steps have no prerequisites among themselves, so under make -j (as in make
+# signoff) they would start together
 orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PCE_ROOT)/flow/config.mk \
-  WORK_HOME=$(1) PCE_BUILD_DIR=$(1) PCE_OUTLINE_MK=$(1)/floorplan/outline.mk NUM_CORES=$(PCE_CORES) \
+  WORK_HOME=$(1) PCE_BUILD_DIR=$(1) PCE_OUTLINE_MK=$(1)/floorplan/outline.mk NUM_CORES=$(or $(3),$(PCE_CORES)) \
   $(if $(PCE_RTL),PCE_RTL="$(PCE_RTL)") $(2)
 
 # Write a stage's input digest, touching it only when the content changed
@@ -203,11 +204,14 @@ place_report = PCE_DATABASE=$(1)/$(PCE_RESULTS)/3_place.odb PCE_PLACE_SDC=$(1)/$
   PCE_DATABASE=$(1)/$(PCE_RESULTS)/3_place.odb PCE_IMAGE_PREFIX=$(1)/$(2) QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init -no_splash $(PCE_ROOT)/flow/place_images.tcl > $(1)/$(2)-images.log 2>&1
 
-# Pictures of the routed design
+# Pictures of the routed design: the filled final database, or PCE_IMAGE_DATABASE, into PCE_IMAGE_PREFIX*.png
+PCE_IMAGE_DATABASE ?= $(PCE_BUILD)/$(PCE_FILL_RESULTS)/6_final.odb
+PCE_IMAGE_PREFIX ?= $(PCE_BUILD)/fill
+
 .PHONY: route-images
 route-images:
-	PCE_DATABASE=$(PCE_BUILD)/$(PCE_RESULTS)/6_final.odb PCE_IMAGE_PREFIX=$(PCE_BUILD)/route QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash $(PCE_ROOT)/flow/route_images.tcl > $(PCE_BUILD)/route-images.log 2>&1
+	PCE_DATABASE=$(PCE_IMAGE_DATABASE) PCE_IMAGE_PREFIX=$(PCE_IMAGE_PREFIX) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash $(PCE_ROOT)/flow/route_images.tcl > $(PCE_IMAGE_PREFIX)-images.log 2>&1
 
 # Count cells by module in a hierarchical synthesis of its own
 .PHONY: synth-units
@@ -217,7 +221,7 @@ synth-units:
 	  yosys -q -l $(PCE_BUILD)/synth_units.log -c $(PCE_ROOT)/flow/synth_units.tcl
 
 # Hold at the SRAM inputs and the SRAM clock arrivals on the final database, one corner a session
-PCE_SRAM_HOLD_DATABASE ?= $(PCE_BUILD)/$(PCE_ECO_RESULTS)/6_final.odb
+PCE_SRAM_HOLD_DATABASE ?= $(PCE_BUILD)/$(PCE_FILL_RESULTS)/6_final.odb
 PCE_SRAM_HOLD_SPEF ?= $(PCE_ROOT)/build/signoff/pce/parasitics
 
 .PHONY: sram-hold

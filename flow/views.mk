@@ -4,8 +4,8 @@ PCE_VIEWS ?= $(PCE_ROOT)/build/views
 PCE_VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Final databases, each with its GDS beside it
-PCE_BASE_FINAL ?= $(PCE_BUILD)/$(PCE_ECO_RESULTS)/6_final.odb
-PCE_TRIM_FINAL ?= $(PCE_ROOT)/build/trim/$(PCE_ECO_RESULTS)/6_final.odb
+PCE_BASE_FINAL ?= $(PCE_BUILD)/$(PCE_FILL_RESULTS)/6_final.odb
+PCE_TRIM_FINAL ?= $(PCE_ROOT)/build/trim/$(PCE_FILL_RESULTS)/6_final.odb
 PCE_BASE_GDS ?= $(patsubst %.odb,%.gds,$(PCE_BASE_FINAL))
 PCE_TRIM_GDS ?= $(patsubst %.odb,%.gds,$(PCE_TRIM_FINAL))
 
@@ -13,8 +13,8 @@ PCE_TRIM_GDS ?= $(patsubst %.odb,%.gds,$(PCE_TRIM_FINAL))
 # pass the parasitics folder of its own run. Without one, each revision gets an extraction of its own.
 PCE_BASE_SPEF ?= $(PCE_VIEWS)/extraction/base/parasitics
 PCE_TRIM_SPEF ?= $(PCE_VIEWS)/extraction/trim/parasitics
-PCE_BASE_EXTRACTION ?= signoff/pce.toml -D flow=$(PCE_BUILD) -D variant=eco
-PCE_TRIM_EXTRACTION ?= signoff/pce_trim.toml -D flow=$(PCE_ROOT)/build/trim -D variant=eco -D base=$(PCE_BUILD)
+PCE_BASE_EXTRACTION ?= signoff/pce.toml -D flow=$(PCE_BUILD) -D variant=fill
+PCE_TRIM_EXTRACTION ?= signoff/pce_trim.toml -D flow=$(PCE_ROOT)/build/trim -D variant=fill -D base=$(PCE_BUILD)
 
 .PHONY: views views-base views-trim views-check views-check-probe views-spef-probe views-update
 

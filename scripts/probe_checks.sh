@@ -99,6 +99,15 @@ else
     broken deadline "the RTL copy could not be made"
 fi
 
+# Density check on a report with a block rule failing, and on one where the density rules did not run
+probe density_block "^DENSITY FAIL: rule/M3Fil.h on the block's Metal3" 60 \
+    python3 scripts/density_check.py tests/cases/density/block_rule_fails.json
+probe density_unrun "^DENSITY FAIL: rule/TM2.c did not fail" 60 \
+    python3 scripts/density_check.py tests/cases/density/density_not_run.json
+# Timing estimate with the fill, on figures where the fill costs more setup than sign-off left
+probe fill_timing "^FILL TIMING FAIL: setup estimated at -0.030 ns" 60 \
+    python3 scripts/fill_timing_check.py tests/cases/fill_timing/report.json tests/cases/fill_timing
+
 # Wait for the placement
 waited=0
 while [ ! -f "$place_done" ] && [ $waited -lt "$place_wait" ]; do
@@ -108,7 +117,7 @@ while [ ! -f "$place_done" ] && [ $waited -lt "$place_wait" ]; do
 done
 
 if [ ! -f "$place_done" ] || [ ! -f "$placed" ]; then
-    for name in scan_swap scan_drop scan_sce floorplan; do
+    for name in scan_swap scan_drop scan_sce scan_log floorplan; do
         broken $name "no placed database ($place_done or $placed missing)"
     done
 else
@@ -119,6 +128,10 @@ else
         python3 scripts/scan_shift_check.py "$placed" --inject drop --build "$build/scan_drop"
     probe scan_sce "^SCAN FAIL: chain 0 scan_out is not scan_in delayed" 3600 \
         python3 scripts/scan_shift_check.py "$placed" --inject sce --build "$build/scan_sce"
+    # Scan shift given a placement log without the stitching report
+    : > "$build/no_stitching.log"
+    probe scan_log "^SCAN FAIL: no stitching report in" 3600 \
+        python3 scripts/scan_shift_check.py "$placed" --build "$build/scan_log" --stitch-log "$build/no_stitching.log"
 
     # Floorplan with a south state SRAM in R0
     echo "probe: writing $build/flipped.odb"

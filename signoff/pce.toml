@@ -2,19 +2,22 @@
 include = ["signoff/pce.limits.toml", "signoff/pce_feed.toml"]
 design = "design.json"
 
-# Flow build folder and variant: base is the routed flow, eco its timing ECO (make eco), which is
-# the final database (-D flow=build/NAME -D variant=eco)
+# Flow build folder and variant: base is the routed flow, eco its timing ECO (make eco), and fill the
+# ECO's final database with the block's fill (make fill), which is the signed-off database
+# (-D flow=build/NAME -D variant=fill)
 [vars]
 flow = "build/flow"
-variant = "eco"
+variant = "fill"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/pce/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/pce/$variant/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/pce/$variant/6_final.gds"
 
-# DRC runs the kit's main rule set. Its density rules are not run (decks.density unset): the flow
-# inserts no metal fill, so the block's GDS is not ready for them. The kit's extra rule set, which its DRC
+# DRC runs the kit's main rule set. Its density rules stay off here (decks.density unset): they judge a
+# whole chip, and one of their layers, TopMetal2, is the chip's. The block's GDS carries its own fill
+# (flow/fill.mk), and a run of its own with density on (make density-base, density-trim) requires every
+# density rule of the block's layers to pass (scripts/density_check.py). The kit's extra rule set, which its DRC
 # documentation (SG13G2 Klayout-DRC, the note on rule sets) calls residual rules, not verified or tested
 # and slower, is left out, as sign-off leaves it out at a release of over 10,000 cells. On this block it
 # takes 92 of the 100 minutes of DRC, which a clean make signoff cannot spend on the trimmed revision's

@@ -2,11 +2,12 @@
 include = ["signoff/pce.limits.toml", "signoff/pce_trim_feed.toml"]
 design = "design.json"
 
-# Trimmed flow folder and variant (make trim), and the base flow folder whose synthesis and final
-# database the ECO starts from (-D flow=build/NAME -D base=build/NAME)
+# Trimmed flow folder and variant (make trim, then make fill-trim: fill is the signed-off database),
+# and the base flow folder whose synthesis and unfilled final database the ECO starts from
+# (-D flow=build/NAME -D base=build/NAME)
 [vars]
 flow = "build/trim"
-variant = "eco"
+variant = "fill"
 base = "build/flow"
 
 [files]
@@ -25,8 +26,10 @@ reason = "the sequencer pins (seq_*) move down with the north edge, which loses 
 figure = "die_area_um2"
 max = 3548314
 
-# DRC runs the kit's main rule set. Its density rules are not run (decks.density unset): the flow
-# inserts no metal fill, so the block's GDS is not ready for them. The kit's extra rule set, which its DRC
+# DRC runs the kit's main rule set. Its density rules stay off here (decks.density unset): they judge a
+# whole chip, and one of their layers, TopMetal2, is the chip's. The block's GDS carries its own fill
+# (flow/fill.mk), and a run of its own with density on (make density-base, density-trim) requires every
+# density rule of the block's layers to pass (scripts/density_check.py). The kit's extra rule set, which its DRC
 # documentation (SG13G2 Klayout-DRC, the note on rule sets) calls residual rules, not verified or tested
 # and slower, is left out, as sign-off leaves it out at a release of over 10,000 cells. On this block it
 # takes 92 of the 100 minutes of DRC, which a clean make signoff cannot spend on the trimmed revision's
