@@ -202,6 +202,34 @@ database, and ``make views-spef-probe`` shows it doing so. ``make views-update``
 copies the abstracts and models into ``views/``, and sign-off's rebuilt check
 holds the copies equal to the ones just built.
 
+Fill and density
+~~~~~~~~~~~~~~~~
+
+The block carries its own fill on every layer that it draws, and each
+revision is signed off with that fill in place (``make fill``, ``make
+fill-trim``, flow/fill.mk):
+
+- Metal1 to Metal5 and TopMetal1: fill shapes in the database (OpenROAD's
+  ``density_fill`` with the project's rules in flow/fill.json), so that the
+  DEF, the GDS, sign-off's routing trace and the router's checker hold them.
+  They keep 1.0 um from every other shape of their layer on Metal1 to Metal5
+  and 3.0 um on TopMetal1, and stay out of the SRAMs' obstructions (Metal1 to
+  Metal4); Metal5 and TopMetal1 over the SRAMs are filled.
+- Activ and GatPoly: fill shapes in the GDS alone, in the top cell
+  (scripts/fill_active.py), outside every cell's and SRAM's outline grown by
+  1.3 um: 3.4 um Activ squares on a 5.0 um pitch, each crossed by a 1.4 um
+  GatPoly bar.
+- TopMetal2: none. TopMetal2 over the block is the chip's: its grid, its
+  signals and its fill.
+
+The chip must add no fill on Activ, GatPoly, Metal1 to Metal5 or TopMetal1
+inside the block's outline: the block's timing was signed off with its own
+fill, and more fill there would change the parasitics under it. The kit's
+density rules on TopMetal2 (TM2.c and TM2.d) can only be met at the chip; the
+block's TopMetal2 area is zero.
+
+FILL_FIGURES_TABLE
+
 Revisions
 ~~~~~~~~~
 

@@ -12,43 +12,48 @@ PCE_FILL_RULES = $(PCE_ROOT)/flow/fill.json
 PCE_FILL_INPUTS = $(PCE_ROOT)/flow/fill.tcl $(PCE_ROOT)/flow/fill.json $(PCE_ROOT)/scripts/fill_active.py \
   $(PCE_ROOT)/flow/config.mk
 
-# Fill the ECO's final database of build folder $(1)
+# Fill the final database of variant $(2) of build folder $(1) into variant $(3)
 define fill_stage
-	rm -rf $(1)/$(PCE_FILL_RESULTS) $(1)/logs/ihp-sg13g2/pce/fill $(1)/reports/ihp-sg13g2/pce/fill
-	mkdir -p $(1)/$(PCE_FILL_RESULTS)
-	cp $(1)/$(PCE_ECO_RESULTS)/6_final.odb $(1)/$(PCE_FILL_RESULTS)/6_fill_start.odb
-	cp $(1)/$(PCE_ECO_RESULTS)/6_final.sdc $(1)/$(PCE_FILL_RESULTS)/6_fill_start.sdc
-	cp $(1)/$(PCE_ECO_RESULTS)/5_route.sdc $(1)/$(PCE_FILL_RESULTS)/5_route.sdc
-	PCE_FILL_RULES=$(PCE_FILL_RULES) \
-	  $(call orfs,$(1),run RUN_SCRIPT=$(PCE_ROOT)/flow/fill.tcl RUN_LOG_NAME_STEM=6_0_fill FLOW_VARIANT=fill,$(PCE_FILL_CORES))
-	test -s $(1)/$(PCE_FILL_RESULTS)/6_1_fill.odb
-	$(call orfs,$(1),do-6_final.sdc do-6_report do-gds FLOW_VARIANT=fill,$(PCE_FILL_CORES))
-	test -s $(1)/$(PCE_FILL_RESULTS)/6_final.odb
-	mv $(1)/$(PCE_FILL_RESULTS)/6_final.gds $(1)/$(PCE_FILL_RESULTS)/6_1_metal_fill.gds
-	python3 $(PCE_ROOT)/scripts/fill_active.py $(1)/$(PCE_FILL_RESULTS)/6_1_metal_fill.gds \
-	  $(1)/$(PCE_FILL_RESULTS)/6_final.gds --top pce --report $(1)/$(PCE_FILL_RESULTS)/fill_active.json
+	rm -rf $(1)/results/ihp-sg13g2/pce/$(3) $(1)/logs/ihp-sg13g2/pce/$(3) $(1)/reports/ihp-sg13g2/pce/$(3)
+	mkdir -p $(1)/results/ihp-sg13g2/pce/$(3)
+	cp $(1)/results/ihp-sg13g2/pce/$(2)/6_final.odb $(1)/results/ihp-sg13g2/pce/$(3)/6_fill_start.odb
+	cp $(1)/results/ihp-sg13g2/pce/$(2)/6_final.sdc $(1)/results/ihp-sg13g2/pce/$(3)/6_fill_start.sdc
+	cp $(1)/results/ihp-sg13g2/pce/$(2)/5_route.sdc $(1)/results/ihp-sg13g2/pce/$(3)/5_route.sdc
+	PCE_FILL_RULES=$(PCE_FILL_RULES) $(call orfs,$(1),run RUN_SCRIPT=$(PCE_ROOT)/flow/fill.tcl \
+	  RUN_LOG_NAME_STEM=6_0_fill FLOW_VARIANT=$(3),$(PCE_FILL_CORES))
+	test -s $(1)/results/ihp-sg13g2/pce/$(3)/6_1_fill.odb
+	$(call orfs,$(1),do-6_final.sdc do-6_report do-gds FLOW_VARIANT=$(3),$(PCE_FILL_CORES))
+	test -s $(1)/results/ihp-sg13g2/pce/$(3)/6_final.odb
+	mv $(1)/results/ihp-sg13g2/pce/$(3)/6_final.gds $(1)/results/ihp-sg13g2/pce/$(3)/6_1_metal_fill.gds
+	python3 $(PCE_ROOT)/scripts/fill_active.py $(1)/results/ihp-sg13g2/pce/$(3)/6_1_metal_fill.gds \
+	  $(1)/results/ihp-sg13g2/pce/$(3)/6_final.gds --top pce --report $(1)/results/ihp-sg13g2/pce/$(3)/fill_active.json
 endef
 
 # Thread count of both fill stages, independent of NUM_CORES, so that a rerun repeats exactly; five, since
 # make signoff runs the base's fill beside the trimmed ECO on ten
 PCE_FILL_CORES ?= 5
 
-.PHONY: fill fill-trim
+.PHONY: fill fill-trim fill-variant
 fill: $(PCE_BUILD)/fill.done
 fill-trim: $(PCE_TRIM_DIR)/fill.done
+
+# Fill any variant's final database into a variant of its own, without stamps (trials):
+# make fill-variant PCE_FILL_FROM=base PCE_FILL_TO=filltrial
+fill-variant:
+	$(call fill_stage,$(PCE_BUILD),$(PCE_FILL_FROM),$(PCE_FILL_TO))
 
 $(PCE_BUILD)/stamps/fill.sha: $(PCE_BUILD)/eco.done pce-force
 	@$(call digest,$@,$(PCE_FILL_INPUTS) $(PCE_BUILD)/$(PCE_ECO_RESULTS)/6_final.odb,)
 
 $(PCE_BUILD)/fill.done: $(PCE_BUILD)/stamps/fill.sha
-	$(call fill_stage,$(PCE_BUILD))
+	$(call fill_stage,$(PCE_BUILD),eco,fill)
 	touch $@
 
 $(PCE_TRIM_DIR)/stamps/fill.sha: $(PCE_TRIM_DIR)/eco.done pce-force
 	@$(call digest,$@,$(PCE_FILL_INPUTS) $(PCE_TRIM_RESULTS)/eco/6_final.odb,)
 
 $(PCE_TRIM_DIR)/fill.done: $(PCE_TRIM_DIR)/stamps/fill.sha
-	$(call fill_stage,$(PCE_TRIM_DIR))
+	$(call fill_stage,$(PCE_TRIM_DIR),eco,fill)
 	touch $@
 
 # Estimate of what the fill costs the timing of build folder PCE_FILL_ESTIMATE_BUILD, with the flow's
@@ -56,10 +61,11 @@ $(PCE_TRIM_DIR)/fill.done: $(PCE_TRIM_DIR)/stamps/fill.sha
 # it drawn as ground wires, each at the slow corner for setup and at the fast corner for hold, then the
 # nets that gained most capacitance. Sign-off's extraction leaves the fill out.
 PCE_FILL_ESTIMATE_BUILD ?= $(PCE_BUILD)
-PCE_FILL_ESTIMATE = $(PCE_FILL_ESTIMATE_BUILD)/fill-estimate
+PCE_FILL_ESTIMATE_DATABASE ?= $(PCE_FILL_ESTIMATE_BUILD)/$(PCE_FILL_RESULTS)/6_final.odb
+PCE_FILL_ESTIMATE ?= $(PCE_FILL_ESTIMATE_BUILD)/fill-estimate
 PCE_RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-fill_estimate_run = PCE_LIBS="$(2)" PCE_DATABASE=$(PCE_FILL_ESTIMATE_BUILD)/$(PCE_FILL_RESULTS)/6_final.odb \
+fill_estimate_run = PCE_LIBS="$(2)" PCE_DATABASE=$(PCE_FILL_ESTIMATE_DATABASE) \
   PCE_SDC=$(PCE_ROOT)/constraints/pce_func.sdc PCE_RCX_RULES=$(PCE_RCX_RULES) PCE_FILL_AS=$(1) \
   PCE_SPEF_OUT=$(PCE_FILL_ESTIMATE)/$(1)_$(3).spef PCE_PATHS=5 openroad -exit -no_init -no_splash \
   -threads $(PCE_FILL_CORES) -log $(PCE_FILL_ESTIMATE)/$(1)_$(3).log $(PCE_ROOT)/flow/fill_estimate.tcl > /dev/null

@@ -13,9 +13,9 @@
 #   pitch. The chip's TopVia2 land on the straps (doc/integration.rst, power feed), which keep 3.0 um
 #   of clear TopMetal1 on both sides. 3.0 um inside the die's edge.
 # - TopMetal2 belongs to the chip: the rules name no TopMetal2, and this script fails on any.
-# - SRAMs: density_fill keeps every fill shape away from the obstructions of the SRAMs' abstracts
-#   (Metal1 over the whole SRAM, Metal2 to Metal4 over their drawn shapes); this script fails when a fill
-#   shape overlaps an SRAM obstruction on its layer. Metal5 and TopMetal1 over the SRAMs are filled.
+# - SRAMs: no Metal1 to Metal4 fill over an SRAM's outline, since its layout draws more there than its
+#   abstract's obstructions show; this script fails when a fill shape overlaps one. Metal5 and TopMetal1
+#   over the SRAMs, which the SRAMs do not draw, are filled.
 #
 # Activ and GatPoly fill are added to the GDS alone (scripts/fill_active.py).
 
@@ -27,7 +27,32 @@ if {[llength [$block getFills]] != 0} {
   utl::error FLW 961 "the start database has fill already"
 }
 
+# Keep Metal1 to Metal4 fill off the SRAMs' whole outlines, where their layouts draw more than their
+# abstracts' obstructions show: an obstruction over each outline on those layers while density_fill runs
+set tech [[ord::get_db] getTech]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] == 0} {
+  utl::error FLW 964 "no SRAM found"
+}
+set keep_out {}
+foreach inst $srams {
+  set box [$inst getBBox]
+  foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    lappend keep_out [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 log_cmd density_fill -rules $::env(PCE_FILL_RULES)
+
+foreach obstruction $keep_out {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Count and measure the fill by layer
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
@@ -60,64 +85,28 @@ foreach layer $fill_layers {
   }
 }
 
-# No fill shape may overlap an SRAM obstruction on its layer
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set transform [$inst getTransform]
-  foreach obs [$master getObstructions] {
-    set layer [$obs getTechLayer]
-    if {$layer == "NULL"} {
-      continue
-    }
-    set box [$obs getBox]
-    $transform apply $box
-    lappend macro_boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-if {[llength $macro_boxes] == 0} {
-  utl::error FLW 964 "no SRAM obstruction found"
-}
-# Index the obstructions in 50 um bins so that each fill shape is compared with its neighbours only
-set bin [ord::microns_to_dbu 50]
-foreach entry $macro_boxes {
-  lassign $entry layer x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      lappend obs_bins($layer,$bx,$by) [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
+# No Metal1 to Metal4 fill shape may overlap an SRAM's outline
 set overlaps 0
 foreach fill [$block getFills] {
   set layer [[$fill getTechLayer] getName]
-  set r [$fill getRect]
-  set fx0 [$r xMin]; set fy0 [$r yMin]; set fx1 [$r xMax]; set fy1 [$r yMax]
-  set candidates {}
-  foreach bx [lsort -unique [list [expr {$fx0 / $bin}] [expr {$fx1 / $bin}]]] {
-    foreach by [lsort -unique [list [expr {$fy0 / $bin}] [expr {$fy1 / $bin}]]] {
-      if {[info exists obs_bins($layer,$bx,$by)]} {
-        lappend candidates {*}$obs_bins($layer,$bx,$by)
-      }
-    }
+  if {$layer ni {Metal1 Metal2 Metal3 Metal4}} {
+    continue
   }
-  foreach box $candidates {
-    lassign $box x0 y0 x1 y1
-    if {$fx0 < $x1 && $fx1 > $x0 && $fy0 < $y1 && $fy1 > $y0} {
+  set r [$fill getRect]
+  foreach inst $srams {
+    set b [$inst getBBox]
+    if {[$r xMin] < [$b xMax] && [$r xMax] > [$b xMin] && [$r yMin] < [$b yMax] && [$r yMax] > [$b yMin]} {
       incr overlaps
       if {$overlaps <= 10} {
-        puts "fill: on $layer at [ord::dbu_to_microns $fx0] [ord::dbu_to_microns $fy0] in an SRAM obstruction"
+        puts "fill: $layer fill at [ord::dbu_to_microns [$r xMin]] [ord::dbu_to_microns [$r yMin]] over [$inst getName]"
       }
       break
     }
   }
 }
-puts "fill: [llength $macro_boxes] SRAM obstruction shapes, $overlaps fill shapes over them"
+puts "fill: [llength $srams] SRAMs, $overlaps Metal1 to Metal4 fill shapes over them"
 if {$overlaps > 0} {
-  utl::error FLW 965 "$overlaps fill shapes overlap SRAM obstructions"
+  utl::error FLW 965 "$overlaps fill shapes overlap SRAMs on Metal1 to Metal4"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -2,12 +2,12 @@
 """Layer densities of a block's GDS: the figures behind the kit's density rules.
 
 For Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 it prints the share of the die (the
-prBoundary of the top cell) covered by the drawn and filler shapes together, and the lowest and highest
-share in 800 x 800 um windows stepped by 400 um, the last row and column moved in to end at the die's
-edge. These are figures for the record, not a check: the kit's density deck, run by sign-off with
-density on (make density-base, density-trim), is the check.
+prBoundary of the top cell) covered by the drawn and filler shapes together, less the slits: the
+global densities that the kit's rules bound. These are figures for the record, not a check: the kit's
+density deck, run by sign-off with density on (make density-base, density-trim), is the check, and it
+also judges every 800 x 800 um window. The layers are merged hierarchically on THREADS threads.
 
-Usage: density_figures.py BLOCK.gds --top pce [--json FILE]
+Usage: density_figures.py BLOCK.gds --top pce [--threads N] [--json FILE]
 """
 import argparse
 import json
@@ -29,27 +29,11 @@ LAYERS = {
 }
 SLITS = {"Metal1": (8, 24), "Metal2": (10, 24), "Metal3": (30, 24), "Metal4": (50, 24), "Metal5": (67, 24),
          "TopMetal1": (126, 24), "TopMetal2": (134, 24)}
-WINDOW = 800.0
-STEP = 400.0
-
-
-def window_starts(low, high, size, step):
-    """Window origins from low, stepped, with the last moved in to end at high."""
-    if high - low <= size:
-        return [low]
-    starts = []
-    x = low
-    while x + size < high:
-        starts.append(x)
-        x += step
-    starts.append(high - size)
-    return starts
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("gds")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--json", help="write the figures here too")
     args = parser.parse_args()
 
@@ -64,40 +48,34 @@ def main():
         sys.exit("density_figures: no prBoundary (189/4) in the top cell")
     die = db.Region(top.shapes(boundary))
     die.merge()
-    box = die.bbox()
     die_area = die.area()
 
-    xs = window_starts(box.left * dbu, box.right * dbu, WINDOW, STEP)
-    ys = window_starts(box.bottom * dbu, box.top * dbu, WINDOW, STEP)
-    windows = [db.Box(int(round(x / dbu)), int(round(y / dbu)), int(round(min(x + WINDOW, box.right * dbu) / dbu)),
-                      int(round(min(y + WINDOW, box.top * dbu) / dbu))) for x in xs for y in ys]
-
+    store = db.DeepShapeStore()
+    store.threads = args.threads
     figures = {}
-    print(f"{'layer':10} {'global':>8} {'window min':>11} {'window max':>11}")
+    print(f"{'layer':10} {'global':>8}")
     for name, layers in LAYERS.items():
-        region = db.Region()
+        region = None
         for l, d in layers:
             li = layout.find_layer(l, d)
             if li is not None:
-                region.insert(top.begin_shapes_rec(li))
-        region.merge()
+                part = db.Region(top.begin_shapes_rec(li), store)
+                region = part if region is None else region + part
+        if region is None:
+            figures[name] = {"global_pct": 0.0}
+            print(f"{name:10} {0.0:7.2f}%")
+            continue
         if name in SLITS:
             li = layout.find_layer(*SLITS[name])
             if li is not None:
-                region -= db.Region(top.begin_shapes_rec(li))
-        region &= die
+                region -= db.Region(top.begin_shapes_rec(li), store)
         share = region.area() / die_area
-        shares = []
-        for w in windows:
-            clip = region & db.Region(w)
-            shares.append(clip.area() / w.area())
-        figures[name] = {"global_pct": round(100 * share, 2), "window_min_pct": round(100 * min(shares), 2),
-                         "window_max_pct": round(100 * max(shares), 2)}
-        print(f"{name:10} {100 * share:7.2f}% {100 * min(shares):10.2f}% {100 * max(shares):10.2f}%")
-    print(f"{len(windows)} windows of {WINDOW:.0f} x {WINDOW:.0f} um, die {die_area * dbu * dbu:.0f} um2")
+        figures[name] = {"global_pct": round(100 * share, 2)}
+        print(f"{name:10} {100 * share:7.2f}%")
+    print(f"die {die_area * dbu * dbu:.0f} um2")
     if args.json:
         with open(args.json, "w") as f:
-            json.dump({"die_area_um2": round(die_area * dbu * dbu, 1), "windows": len(windows), "layers": figures},
+            json.dump({"die_area_um2": round(die_area * dbu * dbu, 1), "layers": figures},
                       f, indent=1)
 
 

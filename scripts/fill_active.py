@@ -6,15 +6,17 @@ layer (standard cells and SRAMs) as the keep-out, and fills the rest of the die 
 front-end fill tile: an Activ:filler square crossed by a GatPoly:filler bar. The shapes go into the top
 cell itself, not into a cell of their own, so that the GDS keeps the database's cells and places.
 
-Tile (SG13G2 Layout Rules, sections 5.6 Activ:filler and 5.9 GatPoly:filler):
-- Activ:filler 3.4 x 3.4 um on a 5.0 um pitch: width within AFil.a1 (1.0) and AFil.a (5.0), space
-  1.6 um against AFil.b (0.42); 46% Activ inside the filled area.
-- GatPoly:filler bar 3.76 x 1.4 um across the middle of each square: width 1.4 within GFil.b (0.7) and
-  GFil.a (5.0), end cap 0.18 um over the Activ:filler (GFil.j, 0.18), space 1.24 um between bars of
-  neighbouring tiles against GFil.c (0.8).
-- Keep-out: each cell's outline grown by 1.3 um, which covers AFil.c (1.1 to Cont and GatPoly),
-  AFil.c1 (0.42 to Activ), AFil.d (1.0 to NWell), GFil.d and GFil.e (1.1) for the bar, whose end cap
-  reaches 0.18 um beyond the square; and a margin of 2.0 um inside the die's edge.
+Tiles (SG13G2 Layout Rules, sections 5.6 Activ:filler and 5.9 GatPoly:filler), each an Activ:filler
+square crossed through its middle by a GatPoly:filler bar that reaches 0.18 um beyond it (GFil.j, 0.18):
+- large: a 3.4 um square on a 5.0 um pitch with a 1.4 um bar, 46% Activ where it fills;
+- small, in what the large ones leave: a 1.6 um square on a 2.8 um pitch with a 0.7 um bar.
+Square widths lie within AFil.a1 (1.0) and AFil.a (5.0), bar widths within GFil.b (0.7) and GFil.a
+(5.0). Squares keep at least 0.6 um from each other (AFil.b, 0.42) and bars 0.8 um (GFil.c, 0.8).
+Each free polygon is cut into rectangles with a grid of their own, so that narrow strips, such as the
+margin between the core ring and the die's edge, take tiles too.
+Keep-out: each cell's outline grown by 1.3 um, which covers AFil.c (1.1 to Cont and GatPoly), AFil.c1
+(0.42 to Activ), AFil.d (1.0 to NWell), and GFil.d and GFil.e (1.1) for the bar, whose end cap reaches
+0.18 um beyond the square; and a margin of 1.0 um inside the die's edge.
 
 Usage: fill_active.py IN.gds OUT.gds --top pce [--report FILE]
 The script fails when the top cell, the die boundary or any front-end cell is missing.
@@ -32,12 +34,14 @@ PR_BOUNDARY = (189, 4)
 # Front-end layers: a cell that draws any of them is a keep-out for the fill
 FRONT_END = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 0), (46, 21)]
 
-TILE_PITCH = 5.0
-ACTIV_SIZE = 3.4
-POLY_WIDTH = 1.4
+# Tiles: Activ square, pitch, GatPoly bar width; the large tile first, then the small one in what is left
+TILES = [(3.4, 5.0, 1.4), (1.6, 2.8, 0.7)]
 POLY_END_CAP = 0.18
 KEEP_OUT = 1.3
-DIE_MARGIN = 2.0
+DIE_MARGIN = 1.0
+# Spaces kept from the tiles of the first pass: Activ:filler (AFil.b, 0.42) and GatPoly:filler (GFil.c, 0.8)
+ACTIV_SPACE = 0.6
+POLY_SPACE = 0.8
 
 
 def front_end_cells(layout):
@@ -51,6 +55,36 @@ def front_end_cells(layout):
                 cells.add(cell.cell_index())
                 break
     return cells
+
+
+def place_tiles(free, size, pitch, bar, cap, space):
+    """Tiles of one size in the free region. The region, shrunk by half a tile, is cut into rectangles,
+    each with a grid of tile centres of its own from its lower left corner; a tile is kept unless its
+    footprint comes within space of a tile kept before (rectangles of one polygon touch). Returns the
+    Activ squares and the GatPoly bars."""
+    half_x = (size + 2 * cap + 1) // 2
+    half_y = (size + 1) // 2
+    fits = free.sized(-half_x, -half_y, 2)
+    fits.merge()
+    squares = []
+    bars = []
+    kept = {}
+    reach = size + 2 * cap + space
+    for piece in fits.decompose_trapezoids_to_region().each():
+        box = piece.bbox()
+        for iy in range(box.height() // pitch + 1):
+            for ix in range(box.width() // pitch + 1):
+                cx = box.left + ix * pitch
+                cy = box.bottom + iy * pitch
+                key = (cx // reach, cy // reach)
+                near = [kept.get((key[0] + dx, key[1] + dy), []) for dx in (-1, 0, 1) for dy in (-1, 0, 1)]
+                if any(abs(cx - x) < reach and abs(cy - y) < reach for group in near for x, y in group):
+                    continue
+                kept.setdefault(key, []).append((cx, cy))
+                square = db.Box(cx - size // 2, cy - size // 2, cx - size // 2 + size, cy - size // 2 + size)
+                squares.append(square)
+                bars.append(db.Box(square.left - cap, cy - bar // 2, square.right + cap, cy - bar // 2 + bar))
+    return squares, bars
 
 
 def main():
@@ -75,7 +109,6 @@ def main():
         sys.exit(f"fill_active: no die boundary ({PR_BOUNDARY[0]}/{PR_BOUNDARY[1]}) in the top cell")
     die = db.Region(top.shapes(boundary_layer))
     die.merge()
-    die_box = die.bbox()
 
     for layer in (ACTIV_FILLER, GATPOLY_FILLER):
         li = layout.find_layer(*layer)
@@ -102,34 +135,23 @@ def main():
     free = die.sized(-margin) - keep_out.sized(grow)
     free.merge()
 
-    # One tile: its square must lie wholly in the free area, and so must the bar's end caps
-    pitch = int(round(TILE_PITCH / dbu))
-    size = int(round(ACTIV_SIZE / dbu))
-    cap = int(round(POLY_END_CAP / dbu))
-    bar = int(round(POLY_WIDTH / dbu))
-    footprint = size + 2 * cap
-    fits = free.sized(-(footprint // 2 + 1))
-    fits.merge()
     activ_shapes = top.shapes(layout.layer(*ACTIV_FILLER))
     poly_shapes = top.shapes(layout.layer(*GATPOLY_FILLER))
-    # Tile centres on the pitch grid from the die's corner; a tile goes where its centre lies in the
-    # free area shrunk by half the tile's footprint, so that the whole tile lies in the free area
-    x0 = die_box.left + pitch // 2
-    y0 = die_box.bottom + pitch // 2
-    candidates = db.Region()
-    for iy in range((die_box.height() - pitch // 2) // pitch + 1):
-        for ix in range((die_box.width() - pitch // 2) // pitch + 1):
-            cx = x0 + ix * pitch
-            cy = y0 + iy * pitch
-            candidates.insert(db.Box(cx - 1, cy - 1, cx + 1, cy + 1))
-    chosen = candidates.inside(fits)
-    tiles = 0
-    for marker in chosen.each():
-        c = marker.bbox().center()
-        sq = db.Box(c.x - size // 2, c.y - size // 2, c.x - size // 2 + size, c.y - size // 2 + size)
-        activ_shapes.insert(sq)
-        poly_shapes.insert(db.Box(sq.left - cap, c.y - bar // 2, sq.right + cap, c.y - bar // 2 + bar))
-        tiles += 1
+    tiles = []
+    remaining = free
+    for size_um, pitch_um, bar_um in TILES:
+        squares, bars = place_tiles(remaining, int(round(size_um / dbu)), int(round(pitch_um / dbu)),
+                                    int(round(bar_um / dbu)), int(round(POLY_END_CAP / dbu)),
+                                    int(round(POLY_SPACE / dbu)))
+        for box in squares:
+            activ_shapes.insert(box)
+        for box in bars:
+            poly_shapes.insert(box)
+        tiles.append(len(squares))
+        blocked = db.Region(squares).sized(int(round(ACTIV_SPACE / dbu))) + \
+            db.Region(bars).sized(int(round(POLY_SPACE / dbu)))
+        remaining = remaining - blocked
+        remaining.merge()
 
     layout.write(args.gds_out)
     die_area = die.area() * dbu * dbu
@@ -138,15 +160,16 @@ def main():
         "die_area_um2": round(die_area, 3),
         "keep_out_instances": instances,
         "free_area_um2": round(free.area() * dbu * dbu, 1),
-        "tiles": tiles,
-        "activ_filler_um2": round(tiles * ACTIV_SIZE * ACTIV_SIZE, 1),
-        "gatpoly_filler_um2": round(tiles * (ACTIV_SIZE + 2 * POLY_END_CAP) * POLY_WIDTH, 1),
+        "tiles": {f"{size} um": count for (size, _, _), count in zip(TILES, tiles)},
+        "activ_filler_um2": round(sum(count * size * size for (size, _, _), count in zip(TILES, tiles)), 1),
+        "gatpoly_filler_um2": round(sum(count * (size + 2 * POLY_END_CAP) * bar
+                                        for (size, _, bar), count in zip(TILES, tiles)), 1),
     }
     print(json.dumps(figures, indent=1))
     if args.report:
         with open(args.report, "w") as f:
             json.dump(figures, f, indent=1)
-    if tiles == 0:
+    if tiles[0] == 0:
         sys.exit("fill_active: no tile fitted")
 
 

@@ -128,8 +128,11 @@ Verilator. Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow stages through detailed placement with setup repair |
 | `make cts`, `make route`, `make finish` | clock tree with the port register leaves and early SRAM clocks, global and detailed route, fill and GDS |
 | `make eco` | three ECO rounds on the routed database against sign-off's parasitics, then report and GDS: the base revision's final database |
-| `make trim` | the trimmed revision as an ECO on a copy of the base revision's final database, then its own ECO rounds |
-| `make signoff` | rebuilds both revisions, writes the views, runs `signoff` and `signoff --release` on each configuration, and runs the own checks, the pin comparison and the routed-database probes |
+| `make trim` | the trimmed revision as an ECO on a copy of the base revision's unfilled final database, then its own ECO rounds |
+| `make fill`, `make fill-trim` | each revision's fill: metal fill in the database, then report and GDS, then Activ and GatPoly fill in the GDS; the fill variant is the signed-off database |
+| `make density`, `make density-base`, `make density-trim` | the kit's density rules on each filled GDS (`signoff/pce_density.toml`, `signoff/pce_trim_density.toml`, drc alone), judged by `scripts/density_check.py` |
+| `make fill-estimate`, `make fill-timing` | what the fill costs the timing in the flow's extraction with the fill drawn as ground, and that estimate added to sign-off's slack (sign-off's extraction leaves fill out) |
+| `make signoff` | rebuilds both revisions and their fill, writes the views, runs `signoff` and `signoff --release` on each configuration and the density runs, and runs the own checks, the pin comparison and the routed-database probes |
 | `make release` | `signoff run --release` on both configurations |
 | `make views` | hand-off views of both revisions (`doc/integration.rst`) |
 | `make compare-pins` | the pins of the kept edges of both revisions, compared |
@@ -165,7 +168,9 @@ build/signoff/summary.txt lists every step as pass or FAIL.
 
 Tools the project needs, all installed on the machine: `signoff` (the
 project's sign-off command), OpenROAD-flow-scripts with the IHP SG13G2 kit,
-Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
+Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with pytest
+and KLayout's Python module (`klayout.db`, for the Activ and GatPoly fill and
+the density figures).
 
 ## Documents
 
