@@ -189,8 +189,9 @@ Netlist, parasitics and layout
 ``pce.v`` is the final netlist with its tie cells and antenna diodes and
 without fill cells. It has no supply ports. Each SPEF is sign-off's
 extraction of the final database at its corner, with the netlist's net
-names. ``pce.odb`` and ``pce.def`` hold the routed design with its fill, and
-``pce.gds`` is the flow's final layout.
+names. ``pce.odb`` and ``pce.def`` hold the routed design with its fill cells and
+its metal fill, and ``pce.gds`` is the final layout with the Activ and
+GatPoly fill as well (`Fill and density`_).
 
 ``make views`` runs its own extraction of each revision under
 ``build/views/extraction/`` unless you name a folder of SPEF files
@@ -228,7 +229,33 @@ fill, and more fill there would change the parasitics under it. The kit's
 density rules on TopMetal2 (TM2.c and TM2.d) can only be met at the chip; the
 block's TopMetal2 area is zero.
 
-FILL_FIGURES_TABLE
+Global densities with the fill, on the trial fill of the base revision's
+finish-stage database (``scripts/density_figures.py``, runs/fill-base.rst);
+the signed-off databases are the ECO's, with fill by the same rules:
+
+=========  ==============  ===========  ==========================
+layer      without fill    with fill    kit's global bounds
+=========  ==============  ===========  ==========================
+Activ      34.23%          35.60%       35% to 55%
+GatPoly    18.18%          18.81%       at least 15%
+Metal1     30.81%          40.61%       35% to 60%
+Metal2     15.75%          29.73%       35% to 60% (missed)
+Metal3     19.82%          33.27%       35% to 60% (missed)
+Metal4     15.64%          45.62%       35% to 60%
+Metal5     21.00%          56.09%       35% to 60%
+TopMetal1  21.02%          40.90%       25% to 70%
+TopMetal2  0%              0%           the chip's
+=========  ==============  ===========  ==========================
+
+Every 800 x 800 um window of the block's layers passes the kit's window
+bounds. Metal2 and Metal3 stay below the global 35% even with the densest
+fill that the rules allow; the chip's own layers around the block count
+towards the global figures at the chip.
+
+What the fill costs the timing is not yet signed off: sign-off's extraction
+leaves the fill out, and with the fill drawn as ground in the flow's
+extraction (a pessimistic estimate) the trial lost 0.364 ns of setup and
+gained 0.008 ns of hold (runs/fill-base.rst).
 
 Revisions
 ~~~~~~~~~
@@ -251,7 +278,7 @@ sequencer pins (``seq_``), y           1,556.56 to 1,557.36    1,431.82 to 1,432
 feed points VDD, VSS                   1,386, 1,340            1,254, 1,273
 static IR drop VDD, VSS                0.06%, 0.05%            0.05%, 0.05%
 power (sign-off workload, estimate)    40.0 mW                 40.0 mW
-clk_core mean latency, slow, models   2.062 ns                2.074 ns
+clk_core mean latency, slow, models    2.062 ns                2.074 ns
 port skew at the port registers        0.195 ns                0.215 ns
 =====================================  ======================  ======================
 

@@ -235,3 +235,12 @@ the utilization of the core by cells and macros at the last stage reached.
      - 0
      - 0 (deck without extra rules; density rules not run)
      - 1,397,687 um2, 69.5% / 75.7%
+   * - Fill of the base revision, trial on the finish-stage database (runs/fill-base.rst)
+     - 3f07595
+     - finish stage of the base with metal, Activ and GatPoly fill; density run; timing estimate
+     - -0.748 flow's extraction without fill; -1.112 with the fill as ground (estimate)
+     - -1.266 / -7.463 (same cases)
+     - +0.010 / +0.018 (same cases, fast corner)
+     - 0
+     - 0 markers of the main rule set; density: all rules of the block's layers pass but M2.j (29.7%) and M3.j (33.3%)
+     - 1,397,687 um2

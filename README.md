@@ -8,7 +8,7 @@ four ports phase-coherent with one tracking loop per port and a common drift
 term from the source port. Records leave on a 64-bit valid/ready link. It is
 one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Routed layout of the base revision after the ECO](runs/route-base.png)
+![Floorplan of the base revision: the four state SRAMs in the corners, the NCO table cluster on the west side and the cells' placement density (red dense, blue sparse) between them; trial fill database, runs/fill-base.rst](runs/fill-trial-floorplan.png)
 
 ## Status
 
@@ -16,50 +16,57 @@ one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 that commit, in a fresh clone with an empty build folder, rebuilt both
 revisions, wrote their views and ended with both revisions at SIGNOFF PASS,
 both release runs at SIGNOFF PASS and every own check and probe passing
-(runs/release-1.0.rst):
+(runs/release-1.0.rst). Its GDS carries no fill. The figures of the targets
+table below are release 1.0's.
 
-- Base revision: SIGNOFF PASS pce: 31 passed; not applicable: frozen,
-  levels, faults; the same at `--release`.
-- Trimmed revision, an ECO on a copy of the base's final database with no
-  new synthesis or scan stitching: SIGNOFF PASS pce_trim: 32 passed; not
-  applicable: levels, faults; the same at `--release`. Sign-off's `frozen`
-  check holds its logic, pin order and pins (sequencer pins excepted) to
-  the base.
-- The run took two invocations of `make signoff` in the same clone: the
-  first (commit 91aedbc) built the base and the trimmed placement, then
-  failed at the trimmed route because the flow's steps started together
-  under `make -j`; the second, on 06a25ba, which runs them one after the
-  other, found those stages up to date by their input digests and ran the
-  rest and every check. 5 h 43 min from the clone to the last result.
-- The final databases of both revisions are bit-identical to those of the
-  earlier stage-by-stage build that was signed off with `--record`.
-- `signoff/pending` is empty.
-- After 06a25ba: the run records, this README, comments of the sign-off
-  configurations on density, and the scan shift check, which now takes the
-  base's placement log with the stitching report (`--stitch-log`) so that a
-  final database's chain lengths are compared with what stitching reported;
-  in the clean run it found no report beside the ECO's database and compared
-  them with the netlist's flop count only.
+**Release 1.1, the block's own fill, is not done.** What stands:
+
+- Each revision now gets a fill stage after its ECO rounds (`make fill`,
+  `make fill-trim`): metal fill in the database on Metal1 to Metal5 and
+  TopMetal1, then Activ and GatPoly fill in the GDS; the fill variant is the
+  database that both sign-off configurations read. `make signoff` runs the
+  fill stages, a density run of each revision with the kit's density rules
+  (`make density`) and the fill's timing estimate (`make fill-timing`). The
+  trimmed ECO still starts from the base's unfilled final database.
+- Tried on the base's finish-stage database (runs/fill-base.rst): with the
+  densest fill that the rules allow, Metal2 reaches about 29.7% and Metal3
+  about 33.3% of the die against the kit's 35% minimum, in three attempts;
+  Activ reaches about 35.6% with the project's two tile sizes; Metal1,
+  Metal4, Metal5 and TopMetal1 reach their minimum.
+- Sign-off's extraction leaves the fill out (the same SPEF with and without
+  it, net for net), so its slack on a filled database is the slack without
+  fill. A 'tool:' row for each configuration in `signoff/pending` says so,
+  and `make fill-timing` stands in: with the fill drawn as ground in the
+  flow's extraction, the densest fill costs an estimated 0.364 ns of setup and
+  fill kept 1.0 um from wires 0.161 ns, against the base's +0.118 ns. Setup
+  with fill therefore needs an ECO round against the fill's parasitics.
+- Neither filled revision has been signed off yet: on this machine the
+  base's stages to the finish took 3 h 22 min at eight threads and its first
+  ECO round 73 min; the ECO rounds were still running when this was written,
+  and the trimmed revision was not started. Release 1.1's clean `make signoff`
+  is still to run; on such a machine it needs two or more invocations in the
+  same build folder (see below).
 
 Not signed off or not checked:
 
-- The kit's density rules are not run by either configuration
-  (`decks.density` unset) and the flow inserts no metal or active fill. A
-  trial with density on fails the base's final GDS on 12 rules: the global
-  Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 densities and the 800 um
-  window coverage of Metal2 to Metal5 (runs/release-1.0.rst). The GDS needs
-  fill, here or at the chip, before it meets them; this is open.
+- Density: Metal2 and Metal3 miss the kit's global 35% minimum (M2.j,
+  M3.j) even with the densest legal fill; the density run's other results are
+  in runs/fill-base.rst. TopMetal2's density rules (TM2.c, TM2.d) are the
+  chip's: the block draws no TopMetal2.
+- Timing with the fill in: open, as above.
 - The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as
   sign-off leaves them out at a release of over 10,000 cells, because they
   take 92 of the base's 100 minutes of DRC and would keep `make signoff`
-  from its six hours. Both final databases passed them with no marker in
-  earlier full runs (runs/route-base.rst at the stage inputs of commit
-  8329887, runs/eco-trim.rst at commit 2e338fc).
+  from its six hours. Both unfilled final databases passed them with no
+  marker in earlier full runs (runs/route-base.rst at the stage inputs of
+  commit 8329887, runs/eco-trim.rst at commit 2e338fc).
 - The SRAMs are black boxes in DRC and LVS (the kit's macros).
 
 ## Targets and results
 
-The RTL is frozen at commit 814ba1d. The base outline is fixed from its
+The figures in this section are release 1.0's, on the final databases
+without fill; the fill's figures are in runs/fill-base.rst. The RTL is
+frozen at commit 814ba1d. The base outline is fixed from its
 netlist (core 2,456.64 x 1,534.68 um, die 2,476.80 x 1,557.36 um,
 3,857,269 um2). The trimmed revision takes 124.74 um off the north (die
 2,476.80 x 1,432.62 um, 3,548,313 um2). Timing figures are from sign-off at
@@ -156,15 +163,23 @@ placement and its timing repair run in `make place` and `make signoff`, and
 so do the scan and floorplan checks on each final database.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base
-through its ECO at eight threads (2 h 36 min in the clean run of release
-1.0), then the trimmed ECO at ten threads (about 2 h) beside the base's
-views, sign-off and release run and its own checks on five, then the
-trimmed revision's views (9 minutes) and its sign-off and release runs side
-by side (26 minutes) beside its own checks, the pin comparison and the
-probes. Without the 27-minute stop after the failed first invocation, the
-clean run of release 1.0 would have taken about 5 h 16 min
-(runs/release-1.0.rst). `make release` runs only the two release runs.
+through its ECO at eight threads, then the trimmed ECO at ten threads beside
+the base's fill, views, sign-off, release and density runs and its own checks
+on five, then the trimmed revision's fill and views, its sign-off and release
+runs side by side beside its own checks, the pin comparison and the probes,
+and last its density run. `make release` runs only the two release runs.
 build/signoff/summary.txt lists every step as pass or FAIL.
+
+How long it takes depends on the machine. In the clean run of release 1.0
+the base took 2 h 36 min to its final database at eight threads and the whole
+run about 5 h 16 min (runs/release-1.0.rst). On the machine of the latest
+build (runs/fill-base.rst) the same base stages took about 2.3 times as
+long: synthesis to placement 39 min, clock tree 33 min, routing 112 min,
+finish 18 min, then the three ECO rounds; there `make signoff` takes about
+eleven hours and needs more than one invocation. A cut run goes on with a
+second `make signoff` in the same clone and build folder: each stage is
+redone only when the digest of its inputs changed, so finished stages are
+kept, and the sign-off runs, which are not stages, run again.
 
 Tools the project needs, all installed on the machine: `signoff` (the
 project's sign-off command), OpenROAD-flow-scripts with the IHP SG13G2 kit,
