@@ -258,13 +258,71 @@ judges by windows of 800 x 800 um stepped by 400 um, all pass. With attempt
 4's fill, which costs less setup, Metal2 and Metal3 would reach only about
 22% and 25%; flow/fill.json keeps attempt 3.
 
+The ECO database with fill
+--------------------------
+
+The ECO rounds ended at 09:13 UTC (second round 07:43 to about 08:40, third
+and the report after it). The waiting ``make fill PCE_FILL_CORES=5`` then
+filled the ECO's final database with the rules of commit 3f07595 in 23 min:
+
+=========  =========  ==============  ================
+layer      shapes     area (um2)      share of the die
+=========  =========  ==============  ================
+Metal1     67,343     376,839         9.77%
+Metal2     211,959    536,560         13.91%
+Metal3     161,897    511,300         13.26%
+Metal4     204,569    1,158,705       30.04%
+Metal5     157,621    1,360,633       35.27%
+TopMetal1  15,340     767,000         19.88%
+=========  =========  ==============  ================
+
+with no Metal1 to Metal4 fill over the eight SRAMs, and 52,801 um2 of
+Activ fill (the same tiles as in the trial, since the ECO moves no cell's
+outline into the free area).
+
+``make fill-estimate PCE_FILL_CORES=3`` on it (build/flow/fill-estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - total capacitance
+     - worst setup (slow)
+     - worst hold (fast)
+   * - fill taken out
+     - 946.104 pF
+     - +0.357 ns
+     - +0.019 ns
+   * - fill as ground
+     - 1,052.831 pF (+11.28%)
+     - +0.133 ns (-0.224)
+     - +0.008 ns (-0.011)
+
+The worst setup endpoint moves from ``gen_port[2].u_tracker.error[10]`` to
+``gen_port[1].u_tracker.sum_q[17]``; the nets that gained most are
+``eco_drive_net48994`` (341.2 to 415.2 fF) and ``net38492`` (398.0 to
+468.0 fF). The flow's single RC model gives more setup slack than sign-off's
+slow corner, so the check adds the change to sign-off's slack.
+``scripts/fill_timing_check.py`` with sign-off's figures of the unfilled ECO
+database from runs/signoff.csv (setup +0.118 ns, hold +0.031 ns; sign-off's
+extraction gives the same on the filled one) ends::
+
+    setup: sign-off +0.118 ns, fill as ground in the flow's extraction -0.224 ns, estimate -0.106 ns
+    FILL TIMING FAIL: setup estimated at -0.106 ns with the fill in
+    hold: sign-off +0.031 ns, fill as ground in the flow's extraction -0.011 ns, estimate +0.020 ns
+
+This session's ECO database was rebuilt at the same thread count as the one
+signed off in release 1.0 and is taken to be the same; the two files were
+not compared, since the earlier one was not kept. The full sign-off of the
+filled database, its views and ``make sram-hold`` were not run.
+
 Choice and next steps
 ---------------------
 
 flow/fill.json keeps attempt 3, the only one under which every density rule
 of the block's layers but M2.j and M3.j passes. Its estimated setup cost
-(0.364 ns with the fill as ground, a pessimistic bound) exceeds the base's
-+0.118 ns, so the base needs an ECO round against the fill's parasitics
+on the ECO database (0.224 ns with the fill as ground, a pessimistic bound;
+0.364 ns on the trial database) exceeds the base's +0.118 ns, so the base needs an ECO round against the fill's parasitics
 before its timing with fill can be signed off: the round would read the
 extraction with the fill drawn as ground in place of sign-off's, repair the
 SRAM address and other long nets that gained most, take the fill off around

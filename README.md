@@ -8,7 +8,7 @@ four ports phase-coherent with one tracking loop per port and a common drift
 term from the source port. Records leave on a 64-bit valid/ready link. It is
 one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Floorplan of the base revision: the four state SRAMs in the corners, the NCO table cluster on the west side and the cells' placement density (red dense, blue sparse) between them; trial fill database, runs/fill-base.rst](runs/fill-trial-floorplan.png)
+![Floorplan of the base revision: the four state SRAMs in the corners, the NCO table cluster on the west side and the cells' placement density (red dense, blue sparse) between them; final database with fill, runs/fill-base.rst](runs/fill-base.png)
 
 ## Status
 
@@ -38,12 +38,17 @@ table below are release 1.0's.
   fill. A 'tool:' row for each configuration in `signoff/pending` says so,
   and `make fill-timing` stands in: with the fill drawn as ground in the
   flow's extraction, the densest fill costs an estimated 0.364 ns of setup and
-  fill kept 1.0 um from wires 0.161 ns, against the base's +0.118 ns. Setup
-  with fill therefore needs an ECO round against the fill's parasitics.
-- Neither filled revision has been signed off yet: on this machine the
-  base's stages to the finish took 3 h 22 min at eight threads and its first
-  ECO round 73 min; the ECO rounds were still running when this was written,
-  and the trimmed revision was not started. Release 1.1's clean `make signoff`
+  fill kept 1.0 um from wires 0.161 ns on the trial database, against the
+  base's +0.118 ns.
+- The base's ECO database has its fill (`make fill`, runs/fill-base.rst).
+  With that fill drawn as ground in the flow's extraction, setup changes by
+  -0.224 ns and hold by -0.011 ns, so `make fill-timing` estimates setup at
+  -0.106 ns and hold at +0.020 ns: it fails on setup, and the filled base
+  needs an ECO round against the fill's parasitics, which is not written yet.
+- Neither filled revision has been signed off yet: on this machine the base
+  took 6 h 05 min from RTL to its final database at eight threads (3 h 22 min
+  to the finish, then three ECO rounds), and the trimmed revision was not
+  started. Release 1.1's clean `make signoff`
   is still to run; on such a machine it needs two or more invocations in the
   same build folder (see below).
 
