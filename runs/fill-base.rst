@@ -311,6 +311,16 @@ extraction gives the same on the filled one) ends::
     FILL TIMING FAIL: setup estimated at -0.106 ns with the fill in
     hold: sign-off +0.031 ns, fill as ground in the flow's extraction -0.011 ns, estimate +0.020 ns
 
+``make density-base SIGNOFF_CORES=6`` on its GDS (``signoff run
+signoff/pce_density.toml --only drc -j 6 -D flow=build/flow -D
+variant=fill``, 2,980 s) gave the trial's result: ``OPEN drc 3 of 6 items
+passed``, with M2.j (29.696%), M3.j (33.222%) and TM2.c (0%) failing under
+their pending rows, every other density rule of the block's layers passing,
+and no marker of the main rule set's front-end, well and back-end parts.
+``scripts/density_check.py`` failed on M2.j and M3.j as it must; it also
+failed on the group's status ``open``, which it did not yet take as a run
+that ended, and now does (commit after 39c5d32).
+
 This session's ECO database was rebuilt at the same thread count as the one
 signed off in release 1.0 and is taken to be the same; the two files were
 not compared, since the earlier one was not kept. The full sign-off of the

@@ -58,7 +58,8 @@ def main():
     except (OSError, ValueError, KeyError, TypeError) as error:
         print(f"DENSITY FAIL: cannot read the drc group of {args.report}: {type(error).__name__}: {error}")
         return 1
-    if drc.get("status") not in ("pass", "fail"):
+    # open: failures that signoff/pending lists; each rule is judged below all the same
+    if drc.get("status") not in ("pass", "fail", "open"):
         failures.append(f"the drc group ended with status {drc.get('status')!r}")
     items = drc.get("items") or []
     if not items:

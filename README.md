@@ -28,7 +28,11 @@ table below are release 1.0's.
   fill stages, a density run of each revision with the kit's density rules
   (`make density`) and the fill's timing estimate (`make fill-timing`). The
   trimmed ECO still starts from the base's unfilled final database.
-- Tried on the base's finish-stage database (runs/fill-base.rst): with the
+- The density run of the filled base ECO GDS (`make density-base`, 2,980 s)
+  passes every density rule of the block's layers, global and per window,
+  but the global Metal2 and Metal3 minimums (29.7% and 33.2%), with no marker
+  of the main rule set; the trimmed revision's was not run.
+- Tried first on the base's finish-stage database (runs/fill-base.rst): with the
   densest fill that the rules allow, Metal2 reaches about 29.7% and Metal3
   about 33.3% of the die against the kit's 35% minimum, in three attempts;
   Activ reaches about 35.6% with the project's two tile sizes; Metal1,
