@@ -50,7 +50,9 @@
     "files": [
       "tb/pce_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -67,7 +69,8 @@
       "+test=crest",
       "+test=registers",
       "+test=core_reset",
-      "+test=csr_reset"
+      "+test=csr_reset",
+      "+test=point_queue"
     ]
   },
   "spec": "doc/interface.rst",

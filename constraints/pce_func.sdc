@@ -67,7 +67,10 @@ set_input_delay {*}$csr_edge -min 0.0 $csr_inputs
 set_output_delay {*}$csr_edge -max 9.0 $csr_outputs
 set_output_delay {*}$csr_edge -min 0.0 $csr_outputs
 
-# Resets, each in its own domain
+# Resets, each in its own domain. Both pins are asserted asynchronously: these delays time the paths from
+# the pins through the reset synchronizers, and the bench's reset_phases run tests the assertion at every
+# phase of a register access. rst_csr_n also enters clk_core through a two-flop synchronizer (the core half
+# of the register-port reset), a crossing bounded below.
 set_input_delay {*}$core_edge -max 3.5 [get_ports rst_core_n]
 set_input_delay {*}$core_edge -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$csr_edge -max 3.5 [get_ports rst_csr_n]

@@ -37,7 +37,9 @@ names the bench run (``+test=NAME``), model study or flow run that covers it.
      - high
      - w is taken afresh at every point, and the state word stores v, the
        magnitude of w and the lock flag.
-     - ``sweep`` (revisits after other points moved the accumulators)
+     - ``sweep`` (revisits after other points moved the accumulators),
+       ``point_queue`` (a revisit right after the point it revisits),
+       ``state_write`` (state written while disabled)
    * - R4
      - A partly valid beat changed the lane-to-port map after the NCO had read
        ahead, so about 20 samples were mixed with another port's LO.
@@ -78,8 +80,10 @@ names the bench run (``+test=NAME``), model study or flow run that covers it.
      - A core reset corrupted a register read already in the crossing.
      - high
      - The core-side acknowledge and held read data are not cleared by the
-       core reset.
-     - ``core_reset`` (core reset 0 to 40 ns after the core acknowledges)
+       core reset, and the acknowledge rises an edge after the read data are
+       taken, only while the core is out of reset.
+     - ``core_reset`` (core reset 0 to 40 ns after the core acknowledges),
+       ``reset_phases`` (each reset at every edge of an access)
    * - R10
      - The planned-size setting allows three times the estimate.
      - high

@@ -64,8 +64,20 @@ mean clock arrival at the block's registers, so the chip's clock tree should
 deliver the block clock pins with the latency that the timing model states.
 
 The resets are asserted asynchronously and released synchronously inside the
-block. Either may be pulsed alone. The interface specification says what a
-reset of one domain does.
+block. Either may be pulsed alone, for at least two ``clk_core`` cycles with
+``clk_core`` running. The interface specification says what a reset of one
+domain does.
+
+Two crossings between the reset domains are part of the register port. The
+register-port reset reaches the ``clk_core`` side through a two-flop
+synchronizer, which clears the request synchronizer, the acknowledge and the
+response at one ``clk_core`` edge. The held request data take no reset, since
+the request level qualifies them. In the other direction, the acknowledge
+register samples ``core_running``, which the core reset clears, one edge after
+the response is taken, so a response that a core reset may have mixed is never
+acknowledged. The bench's ``reset_phases`` run asserts each reset at every
+phase of an access and the two halves of the register-port reset at different
+core edges.
 
 Test
 ----

@@ -215,7 +215,7 @@ hold after that edge, so it is low after an accept edge:
 
 - ``ENABLE`` is set, and the core is out of reset;
 - the state memories are not being cleared after reset;
-- no point is queued;
+- no point is queued or armed;
 - no state write-back is pending (see below).
 
 A queued point is *armed* at the first frame issue edge x that satisfies all
@@ -339,9 +339,9 @@ their own v while the next point runs.
 
 At arming, the next point's v and lock flag come from its state word, read at
 edge t_a + 1. If its frequency index equals that of the point armed before it,
-and that point was not dropped, they come from that point's v and lock state
-as held before the arming edge instead, because its write-back may come after
-the read.
+that point was not dropped, and ``ENABLE`` has not been cleared since it was
+armed, they come from that point's v and lock state as held before the arming
+edge instead, because its write-back may come after the read.
 
 State memories
 ~~~~~~~~~~~~~~
@@ -517,15 +517,20 @@ a disable.
 Resets
 ------
 
-``rst_core_n`` and ``rst_csr_n`` are asserted asynchronously and released
-synchronously in their own domains.
+``rst_core_n`` is asserted asynchronously and released synchronously.
+``rst_csr_n`` acts the same way on the ``clk_csr`` side of the register port
+and reaches its ``clk_core`` side through a synchronizer, so hold it low for at
+least two ``clk_core`` cycles with ``clk_core`` running.
 
 While ``rst_core_n`` is low, ``seq_ready`` and ``east_valid`` are low, west
 samples are ignored, the registers return to their reset values and no
 register access completes. A request that is pending when the core leaves
 reset is executed once, after the reset. The acknowledge and read data that
 the core side holds are not cleared by ``rst_core_n``, so an access that the
-core executed before a core reset completes with its real data. After a core
+core executed before a core reset completes with its real data. The core
+answers an access one edge after it executes it, and only while it is out of
+reset, so an access executed at the edge before a core reset is not answered
+and is executed again after the reset. After a core
 reset the state memories are cleared (about 520 cycles), records in the
 buffers are lost, and the point number restarts at 0. Table contents are kept.
 

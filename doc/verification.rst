@@ -3,10 +3,16 @@ Verification
 
 The engine is verified at its top level by one self-checking testbench,
 ``tb/pce_tb.sv`` (module ``pce_tb``). It instantiates ``pce`` as ``dut`` with
-its default parameters and reaches it through its ports alone. The bench was
-written from the interface specification, and its expected results come either
-from the reference model (``model/pce_model.py``) through generated vector
-cases, or from rules of the specification checked directly.
+its default parameters and reaches it through its ports alone, except in the
+``reset_phases`` run, which forces reset nets inside the register port to stand
+for the skew of a reset tree. That run is built only with ``PCE_RESET_PHASES``
+defined, from ``tests/resets/pce_reset_phases.svh``. Sign-off runs the bench
+without it and without ``state_write``, since its bench takes twelve runs at
+most and none that reaches inside the design, so ``scripts/run_bench.sh`` is
+the place where all fourteen runs are made. The bench was written from the
+interface specification, and its expected results come either from the
+reference model (``model/pce_model.py``) through generated vector cases, or
+from rules of the specification checked directly.
 
 ``clk_core`` takes its period from ``+period_ns`` (8.695 ns), and ``clk_csr``
 runs at 20 ns. Both resets are asserted at time zero. ``rst_core_n`` is
@@ -18,9 +24,10 @@ Running the bench
 -----------------
 
 ``scripts/run_bench.sh`` builds the bench with Verilator (``--binary
---timing``, ``-DFUNCTIONAL`` for the SRAM models) against the file list of
-``design.json``, the kit's SRAM models and ``tb/models/sg13g2_slgcp_1.sv``.
-It then makes every run, or the runs you name::
+--timing``, ``-DFUNCTIONAL`` for the SRAM models, ``-DPCE_RESET_PHASES``)
+against the file list of ``design.json``, the kit's SRAM models and
+``tb/models/sg13g2_slgcp_1.sv``. It then makes every run, or the runs you
+name::
 
    scripts/run_bench.sh
    scripts/run_bench.sh workload core_reset
@@ -104,6 +111,34 @@ Runs
      - ``rst_csr_n`` alone in mid-traffic, during each step of a read and a
        write, and an access in the first register cycle after the reset.
      -
+   * - ``point_queue``
+     - ``seq_point_start`` held high with indices 306, 367, 306 at ``DWELL``
+       64: ``seq_ready`` stays low while a point is queued or armed, and the
+       revisited index is accepted at T + 10 and starts locked. Then three
+       points at ``DWELL`` 16 with a third of the beats empty, the second one
+       dropped by a misplaced mark after the first one's last sample, for the
+       indices 242/377/242, 242/377/119 and 242/242/242: accept and arming
+       edges, ``seq_locked``, both records' headers and beats, and the state
+       read back. Ten back-to-back points at ``DWELL`` 16 keep 4.000 samples
+       per cycle, with each last beat at T + 16.
+     - R3
+   * - ``state_write``
+     - A point that ends unlocked, then ``ENABLE`` cleared, its state words
+       written and read back, and ``ENABLE`` set again: the next point of the
+       same index starts from the written words (``seq_locked`` 0xF, the
+       written v in its beats and write-back).
+     - R3
+   * - ``reset_phases``
+     - Each reset alone at every core edge of an access, from before the
+       request to after the acknowledge, for a ``LOOP_GAINS`` write with the
+       engine running, a ``PARTIAL_BEATS`` clear, a ``RESYNC``, a ``BASE``
+       read and a ``TABLE`` write. The two halves of the register-port reset
+       at different core edges, with some held request bits late, and part
+       of the register file's sources reset just before the edge that answers
+       a read (``BASE``, ``STATE``). Every access the core runs must be the
+       last one requested and run once, a read answers with its own value or
+       not before the reset, and no other register changes.
+     - R9
 
 Vector cases
 ------------

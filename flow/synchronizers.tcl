@@ -10,7 +10,7 @@ hierarchy -top pce
 # Write one instance path a line, the top's name left out
 set paths {}
 foreach module [tee -q -s result.string select -list-mod =*] {
-  if {[regexp {^\\?(pce_sync|pce_reset_sync)\$[^.]+\.(\S+)$} $module -> kind path]} {
+  if {[regexp {^\\?(pce_sync|pce_sync_clear|pce_reset_sync)\$[^.]+\.(\S+)$} $module -> kind path]} {
     lappend paths $path
   }
 }

@@ -466,6 +466,8 @@ class Engine:
             if self.armed is not None:
                 self.drop(self.armed)
                 self.armed = None
+            # software may write the state words while the engine is disabled
+            self.previous_point = None
         if not was_enabled and enable:
             self.aligned = False
         self.seq_ready = self.ready_condition()
@@ -762,7 +764,7 @@ class Engine:
     def ready_condition(self):
         if not self.registers.enable:
             return False
-        return self.queued is None and not self.write_back_pending
+        return self.queued is None and self.armed is None and not self.write_back_pending
 
     def quiescent(self):
         idle = self.queued is None and self.armed is None and self.running is None

@@ -50,6 +50,7 @@ module pce_csr (
 
   logic        front_reset_n;
   logic        port_reset_n;
+  logic        port_clear;
   logic        request_level;
   logic        request_write;
   logic [15:0] request_address;
@@ -58,7 +59,7 @@ module pce_csr (
   logic        response_error;
   logic [31:0] response_read_data;
 
-  // synchronize the register-port reset into both clocks
+  // synchronize the register-port reset into clk_csr
   pce_reset_sync u_front_reset (
     .clk         (clk_csr),
     .reset_n_in  (rst_csr_n),
@@ -66,12 +67,18 @@ module pce_csr (
     .reset_n_out (front_reset_n)
   );
 
-  pce_reset_sync u_port_reset (
-    .clk         (clk_core),
-    .reset_n_in  (rst_csr_n),
-    .test_mode   (test_mode),
-    .reset_n_out (port_reset_n)
+  // The core half of the register-port reset is synchronized at assertion
+  // and at release, and clears the core side synchronously, so that the
+  // request synchronizer, the acknowledge and the response fall together at
+  // one clk_core edge.
+  pce_sync_clear u_port_reset (
+    .clk   (clk_core),
+    .clear (1'b0),
+    .d     (rst_csr_n),
+    .q     (port_reset_n)
   );
+
+  assign port_clear = ~port_reset_n;
 
   pce_csr_front u_front (
     .clk                (clk_csr),
@@ -95,7 +102,7 @@ module pce_csr (
   pce_register_file u_register_file (
     .clk                 (clk_core),
     .reset_n             (core_reset_n),
-    .port_reset_n        (port_reset_n),
+    .port_clear          (port_clear),
     .scan_enable         (scan_enable),
     .request_level       (request_level),
     .request_write       (request_write),

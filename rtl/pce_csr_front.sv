@@ -46,13 +46,11 @@ module pce_csr_front (
     end
   end
 
-  // hold the request for the core
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_write_data <= '0;
-    end else if (take_request) begin
+  // Hold the request for the core. The request level qualifies these
+  // registers, so they take no reset: a reset of this domain alone must not
+  // change what the core may be reading at that moment.
+  always_ff @(posedge clk) begin
+    if (take_request) begin
       request_write <= csr_write;
       request_address <= csr_addr;
       request_write_data <= csr_wdata;

@@ -164,12 +164,13 @@ module pce_point_control (
     clearing_next = clearing & (clear_index != 9'd511);
   end
 
-  // seq_ready as a next-state register
+  // seq_ready as a next-state register: one point queued or armed, one
+  // running, and none accepted before the finishing point's write-back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_ready <= 1'b0;
     end else begin
-      seq_ready <= enable_next & ~clearing_next & ~queued_next & ~finishing_next;
+      seq_ready <= enable_next & ~clearing_next & ~queued_next & ~armed_next & ~finishing_next;
     end
   end
 
@@ -324,6 +325,8 @@ module pce_point_control (
 
   // The point armed last lends its live v and lock state to a next point of
   // the same index, because its write-back may come after that point's read.
+  // A drop or an ENABLE clear ends the loan: after a clear the write-back
+  // ends before the next accept, and software may have written the state.
   always_comb begin
     if (armed) begin
       drop_previous = drop_armed;
@@ -335,7 +338,10 @@ module pce_point_control (
   end
 
   always_comb begin
-    if (arm) begin
+    if (~enable) begin
+      previous_valid_next = 1'b0;
+      previous_index_next = previous_index;
+    end else if (arm) begin
       previous_valid_next = 1'b1;
       previous_index_next = queued_index;
     end else begin

@@ -3,7 +3,7 @@
 module pce_register_file (
   input  logic         clk,
   input  logic         reset_n,
-  input  logic         port_reset_n,
+  input  logic         port_clear,
   input  logic         scan_enable,
   input  logic         request_level,
   input  logic         request_write,
@@ -60,6 +60,7 @@ module pce_register_file (
   localparam logic [4:0] RESULT_SHIFT_INDEX = 5'h0C;
 
   logic        request_sync;
+  logic        answer_pending;
   logic        core_running;
   logic        memory_busy;
   logic        start;
@@ -91,12 +92,13 @@ module pce_register_file (
   logic [31:0] access_write_data;
   logic [31:0] memory_value;
 
-  // synchronize the request level
-  pce_sync u_request_sync (
-    .clk     (clk),
-    .reset_n (port_reset_n),
-    .d       (request_level),
-    .q       (request_sync)
+  // synchronize the request level; the register-port reset clears both
+  // stages at the edge that clears the acknowledge
+  pce_sync_clear u_request_sync (
+    .clk   (clk),
+    .clear (port_clear),
+    .d     (request_level),
+    .q     (request_sync)
   );
 
   // Start nothing in the first cycle after a core reset, so that a request
@@ -111,7 +113,7 @@ module pce_register_file (
 
   // start an access
   assign memory_busy = table_strobe | state_strobe | memory_wait[0] | memory_wait[1];
-  assign start = request_sync & ~acknowledge_level & ~memory_busy & core_running;
+  assign start = request_sync & ~acknowledge_level & ~answer_pending & ~memory_busy & core_running;
 
   // decode the address
   assign register_index = request_address[4:0];
@@ -347,21 +349,36 @@ module pce_register_file (
 
   assign memory_done = memory_wait[1];
 
-  // The acknowledge and its response are kept through a core reset, so that
-  // an access executed before the reset still completes with its own data.
-  always_ff @(posedge clk or negedge port_reset_n) begin
-    if (!port_reset_n) begin
-      acknowledge_level <= 1'b0;
+  // The response is taken at the edge that executes a register access or
+  // ends a memory access, and the acknowledge rises at the next edge only if
+  // the core is still out of reset. A core reset that clears the response's
+  // sources near the capture edge has cleared core_running by the next edge,
+  // so a response that the reset may have mixed is not acknowledged, and the
+  // request runs again after the reset. The register-port reset clears all
+  // of this synchronously; a core reset clears none of it, so an access
+  // acknowledged before a core reset completes with its own data.
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      answer_pending <= 1'b0;
       response_error <= 1'b0;
       response_read_data <= '0;
-    end else if (register_done) begin
+    end else begin
+      answer_pending <= register_done | memory_done;
+      if (register_done) begin
+        response_error <= refused;
+        response_read_data <= (refused | request_write) ? 32'd0 : register_value;
+      end else if (memory_done) begin
+        response_error <= 1'b0;
+        response_read_data <= memory_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      acknowledge_level <= 1'b0;
+    end else if (answer_pending && core_running) begin
       acknowledge_level <= 1'b1;
-      response_error <= refused;
-      response_read_data <= (refused | request_write) ? 32'd0 : register_value;
-    end else if (memory_done) begin
-      acknowledge_level <= 1'b1;
-      response_error <= 1'b0;
-      response_read_data <= memory_value;
     end else if (!request_sync) begin
       acknowledge_level <= 1'b0;
     end

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/bench}
 period_ns=8.695
-all_runs="workload idle_start sweep partial sparse stall gain crest registers core_reset csr_reset"
+all_runs="workload idle_start sweep partial sparse stall gain crest registers core_reset csr_reset point_queue state_write reset_phases"
 runs="${*:-$all_runs}"
 for run in $runs; do
     case " $all_runs " in
@@ -26,7 +26,7 @@ else
     echo "run_bench: design.json not found" >&2
     exit 1
 fi
-for file in $rtl $models tb/pce_tb.sv; do
+for file in $rtl $models tb/pce_tb.sv tb/pce_tb_points.svh tests/resets/pce_reset_phases.svh; do
     if [ ! -f "$file" ]; then
         echo "run_bench: $file not found" >&2
         exit 1
@@ -37,7 +37,7 @@ done
 mkdir -p "$build"
 echo "building the testbench in $build/obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    --top-module pce_tb --timescale 1ns/1ps -DFUNCTIONAL -j 4 -CFLAGS -O1 \
+    --top-module pce_tb -Itb -Itests/resets -DPCE_RESET_PHASES --timescale 1ns/1ps -DFUNCTIONAL -j 4 -CFLAGS -O1 \
     --Mdir "$build/obj" $models $rtl tb/pce_tb.sv > "$build/build.log" 2>&1 || {
     tail -30 "$build/build.log"
     echo "run_bench: build failed, see $build/build.log" >&2

@@ -68,14 +68,14 @@ reason = "four-phase handshake levels, each into a two-flop synchronizer in the 
 scheme = "reset"
 from = ["rst_csr_n"]
 modes = ["func"]
-reason = "the register reset also clears the core side of the register port through its own reset synchronizer"
+reason = "the register-port reset enters clk_csr through its reset synchronizer and clk_core through a two-flop synchronizer, which clears the core side of the register port at one clk_core edge (reset-domain crossing, bench run reset_phases)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.u_front.request_address", "u_csr.u_front.request_write", "u_csr.u_front.request_write_data"]
-reason = "held from the request level's rise to the acknowledge; the core reads them only once the synchronized request level is high (assertion in pce_csr_front)"
+reason = "held from the request level's rise to the acknowledge and never reset, so a reset of the register port alone leaves them as the core reads them; the core reads them only once the synchronized request level is high (assertion in pce_csr_front)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.u_register_file.response_read_data", "u_csr.u_register_file.response_error"]
-reason = "held from the acknowledge level's rise to the next request; the register port takes them only once the synchronized acknowledge level is high"
+reason = "taken an edge before the acknowledge level rises and held to the next request; only the synchronized register-port reset clears them, at a clk_core edge, and the acknowledge rises only while the core is out of reset, so a response that a core reset mixed is never acknowledged (reset-domain crossing, bench run reset_phases); the register port takes them only once the synchronized acknowledge level is high"

@@ -1573,6 +1573,14 @@ module pce_tb;
                 $sformatf("STATUS 0x%08h with traffic running", value));
   endtask
 
+  // point queue and state word runs
+  `include "pce_tb_points.svh"
+
+`ifdef PCE_RESET_PHASES
+  // reset phase run, which forces reset nets inside the register port
+  `include "pce_reset_phases.svh"
+`endif
+
   // run selection
   initial begin
     if ($value$plusargs("test=%s", test_name) == 0) begin
@@ -1590,6 +1598,11 @@ module pce_tb;
       "registers": run_registers();
       "core_reset": run_core_reset();
       "csr_reset": run_csr_reset();
+      "point_queue": run_point_queue();
+      "state_write": run_state_write();
+`ifdef PCE_RESET_PHASES
+      "reset_phases": run_reset_phases();
+`endif
       default: finish_fail($sformatf("unknown run '%s'", test_name));
     endcase
     repeat (4) @(posedge clk_core);
