@@ -180,8 +180,9 @@ frame. It loses alignment on:
 - a core reset, or ``ENABLE`` clear;
 - a partial beat, which is dropped and counted in ``PARTIAL_BEATS``;
 - a write of 1 to ``CONTROL.RESYNC``;
-- a full beat with ``west_frame`` set where beat 1 of a frame was due, which is
-  counted in ``ALIGN_ERRORS`` and then taken as beat 0 of a new frame.
+- a full beat with ``west_frame`` set where a beat other than beat 0 of a frame
+  was due, which is counted in ``ALIGN_ERRORS`` and then taken as beat 0 of a
+  new frame.
 
 While unaligned, full beats without ``west_frame`` are discarded. While
 ``ENABLE`` is clear, every beat is ignored and nothing is counted. Partial
@@ -196,9 +197,10 @@ The NCO reads its table ahead of the samples. When a full beat is accepted
 while aligned, the engine issues the LO for the beat four beats later in the
 stream. The beat that aligns the engine issues nothing, so it and the four
 beats after it have no LO and are never part of a point, and the first frame
-issue comes with the second beat after it. An *issue edge* is the edge after the
-one that sampled the accepted beat. A *frame issue* is the issue of beat 0 of a
-frame. All lane phases of a frame are fixed at its frame issue.
+issue comes with the second beat after it (the fourth at ``LANES = 2``). An
+*issue edge* is the edge after the one that sampled the accepted beat. A *frame
+issue* is the issue of beat 0 of a frame. All lane phases of a frame are fixed
+at its frame issue.
 
 When alignment is lost, beats already issued but not yet received are lost
 too, and the running point is dropped (see Points on the sequencer port).
@@ -430,8 +432,8 @@ high) changes nothing and reads zero.
      - ``STATUS``
      - R
      -
-     - bit 0 ``STATE_BUSY``, bit 1 aligned, bit 2 point running, bit 3 point
-       queued
+     - bit 0 ``STATE_BUSY``, bit 1 aligned, bit 2 a point is armed or issuing
+       its frames, bit 3 a point is queued and not yet armed
    * - 0x0003
      - ``PARTIAL_BEATS``
      - R, write clears
@@ -461,7 +463,7 @@ high) changes nothing and reads zero.
      - ``LOCK_THRESHOLD``
      - RW
      - 0x01000000
-     - lock threshold on |e_n|
+     - lock threshold on |e_n|, unsigned
    * - 0x000C
      - ``RESULT_SHIFT``
      - RW
@@ -494,6 +496,8 @@ high) changes nothing and reads zero.
      -
      - state word of port p, index i: h = 0 bits 31:0, h = 1 bits 63:32
 
+Bits that the map does not name read as 0.
+
 An access is refused with ``csr_error`` when:
 
 - its address is not in the map, or it writes a read-only register;
@@ -504,11 +508,12 @@ An access is refused with ``csr_error`` when:
 - it reaches ``STATE`` while ``ENABLE`` is set or ``STATE_BUSY`` is set.
 
 Configuration registers may be written while ``ENABLE`` is set. A point takes
-``DWELL``, ``BASE`` and ``STEP`` at its accept edge and uses the other values
-as they are when each sample is processed, so which frame first sees a change
-is free. Change them while ``ENABLE`` is clear for a defined result.
+``DWELL``, ``BASE`` and ``STEP`` at its accept edge. Points in progress while
+one of the other values changes have undefined receiver beats, lock flags and
+stored state. Change them while ``ENABLE`` is clear for a defined result.
 
-Setting ``ENABLE`` starts the engine unaligned and idle. Clearing it drops the
+Setting ``ENABLE`` starts the engine unaligned and idle. A write of 1 to
+``ENABLE`` while it is set changes nothing. Clearing it drops the
 queued, armed and running points, with no record and no write-back for
 them. A point whose last sample was already sampled completes its record and
 its write-back, which is why ``STATE_BUSY`` can stay set for a few cycles after
@@ -524,14 +529,16 @@ least two ``clk_core`` cycles with ``clk_core`` running.
 
 While ``rst_core_n`` is low, ``seq_ready`` and ``east_valid`` are low, west
 samples are ignored, the registers return to their reset values and no
-register access completes. A request that is pending when the core leaves
+register access is executed. A request that is pending when the core leaves
 reset is executed once, after the reset. The acknowledge and read data that
 the core side holds are not cleared by ``rst_core_n``, so an access that the
 core executed before a core reset completes with its real data. The core
 answers an access one edge after it executes it, and only while it is out of
 reset, so an access executed at the edge before a core reset is not answered
 and is executed again after the reset. After a core
-reset the state memories are cleared (about 520 cycles), records in the
+reset the state memories are cleared (one word a cycle, so ``seq_ready`` can
+rise, and ``STATE_BUSY`` falls, at the 514th ``clk_core`` edge after
+``rst_core_n`` is released), records in the
 buffers are lost, and the point number restarts at 0. Table contents are kept.
 
 While ``rst_csr_n`` is low, ``csr_ack`` is low and no request is taken. A core
@@ -553,6 +560,9 @@ Requests that meet
   edge drops the point.
 - A ``RESYNC`` write and a frame mark in the same beat: alignment is lost, and
   the next frame mark realigns.
+- A ``RESYNC`` write or an ``ENABLE`` clear during a point's last frame: the
+  point is dropped or completes, which is free. The core edge at which a
+  register write acts cannot be seen at the ports.
 
 Test ports
 ----------
