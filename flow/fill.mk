@@ -7,7 +7,6 @@
 # scripts/fill_active.py then adds the Activ and GatPoly fill to that GDS alone, in the top cell. The
 # fill variant's 6_final.odb and 6_final.gds are each revision's signed-off database and GDS.
 
-PCE_FILL_RESULTS = results/ihp-sg13g2/pce/fill
 PCE_FILL_RULES = $(PCE_ROOT)/flow/fill.json
 PCE_FILL_INPUTS = $(PCE_ROOT)/flow/fill.tcl $(PCE_ROOT)/flow/fill.json $(PCE_ROOT)/scripts/fill_active.py \
   $(PCE_ROOT)/flow/config.mk

@@ -5,6 +5,7 @@ PCE_BUILD ?= $(PCE_ROOT)/build/flow
 PCE_TRIM_BUILD ?= $(PCE_ROOT)/build/flow_trim
 PCE_CORES ?= $(or $(NUM_CORES),8)
 PCE_RESULTS = results/ihp-sg13g2/pce/base
+PCE_FILL_RESULTS = results/ihp-sg13g2/pce/fill
 
 PCE_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
