@@ -6,18 +6,25 @@
 # router's checker and the routing trace see it), the flow's own final report and GDS follow, and
 # scripts/fill_active.py then adds the Activ and GatPoly fill to that GDS alone, in the top cell. The
 # fill variant's 6_final.odb and 6_final.gds are each revision's signed-off database and GDS.
+#
+# Before the fill, flow/antenna_eco.tcl mends the antenna violations that the ECO rounds' router and its
+# diodes left (one input of the base at commit 12b1d50, ratio 245 against 200 on Metal2) by giving each
+# violating input a larger gate, in rounds until none is left, and fails on any left after four rounds.
 
 PCE_FILL_RULES = $(PCE_ROOT)/flow/fill.json
-PCE_FILL_INPUTS = $(PCE_ROOT)/flow/fill.tcl $(PCE_ROOT)/flow/fill.json $(PCE_ROOT)/scripts/fill_active.py \
+PCE_FILL_INPUTS = $(PCE_ROOT)/flow/antenna_eco.tcl $(PCE_ROOT)/flow/fill.tcl $(PCE_ROOT)/flow/fill.json $(PCE_ROOT)/scripts/fill_active.py \
   $(PCE_ROOT)/flow/config.mk
 
 # Fill the final database of variant $(2) of build folder $(1) into variant $(3)
 define fill_stage
 	rm -rf $(1)/results/ihp-sg13g2/pce/$(3) $(1)/logs/ihp-sg13g2/pce/$(3) $(1)/reports/ihp-sg13g2/pce/$(3)
 	mkdir -p $(1)/results/ihp-sg13g2/pce/$(3)
-	cp $(1)/results/ihp-sg13g2/pce/$(2)/6_final.odb $(1)/results/ihp-sg13g2/pce/$(3)/6_fill_start.odb
-	cp $(1)/results/ihp-sg13g2/pce/$(2)/6_final.sdc $(1)/results/ihp-sg13g2/pce/$(3)/6_fill_start.sdc
+	cp $(1)/results/ihp-sg13g2/pce/$(2)/6_final.odb $(1)/results/ihp-sg13g2/pce/$(3)/6_antenna_start.odb
+	cp $(1)/results/ihp-sg13g2/pce/$(2)/6_final.sdc $(1)/results/ihp-sg13g2/pce/$(3)/6_antenna_start.sdc
 	cp $(1)/results/ihp-sg13g2/pce/$(2)/5_route.sdc $(1)/results/ihp-sg13g2/pce/$(3)/5_route.sdc
+	$(call orfs,$(1),run RUN_SCRIPT=$(PCE_ROOT)/flow/antenna_eco.tcl RUN_LOG_NAME_STEM=6_0_antenna \
+	  FLOW_VARIANT=$(3),$(PCE_FILL_CORES))
+	test -s $(1)/results/ihp-sg13g2/pce/$(3)/6_fill_start.odb
 	PCE_FILL_RULES=$(PCE_FILL_RULES) $(call orfs,$(1),run RUN_SCRIPT=$(PCE_ROOT)/flow/fill.tcl \
 	  RUN_LOG_NAME_STEM=6_0_fill FLOW_VARIANT=$(3),$(PCE_FILL_CORES))
 	test -s $(1)/results/ihp-sg13g2/pce/$(3)/6_1_fill.odb

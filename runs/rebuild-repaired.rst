@@ -1,0 +1,57 @@
+Layout of both revisions with the repaired RTL
+==============================================
+
+Both revisions laid out again from the RTL of commit 6de12df (the point
+queue, state write and register-port reset repairs, runs/rtl-repairs.rst),
+by a new run from synthesis, in an empty build folder on this machine. The
+base ran ``make eco`` at twelve threads, then ``make fill`` at five; the
+trimmed revision ran ``make trim`` at its pinned ten threads from the base's
+unfilled final database, beside the base's fill and sign-off.
+
+Base revision
+-------------
+
+Stage times (``make eco PCE_CORES=12``, start 17:14 UTC): synthesis 4 min,
+floorplan 2 min, placement 15 min, clock tree 15 min, global and detailed
+routing 36 min, finish 9 min, then the ECO rounds 32, 34 and 33 min (3 h 03
+min from RTL to the final database). Synthesis gives 89,514 cells
+(89,499 logic cells, 9,746 registers) against 89,444 at release 1.0; the
+register port gained the response flag and the core half of its reset
+synchronizer, and lost the asynchronous clears of the held request.
+
+The flow's global route had no overflow and a worst slack of -0.27 ns in its
+own estimate (an NCO product into the LO FIFO), and the finish stage +0.01
+ns. The ECO rounds read sign-off's extraction of their start:
+
+=====  ==================  =================  ===============================
+round  setup at its start  hold at its start  cells new or changed, nets
+=====  ==================  =================  ===============================
+1      -0.483 ns           +0.029 ns          133, 249 nets routed again
+2      +0.051 ns           +0.038 ns          16, 29
+3      +0.089 ns           -0.048 ns          22, 46
+=====  ==================  =================  ===============================
+
+``signoff run signoff/pce.toml --only parasitics,slack,clocks,electrical -D
+variant=eco`` on the last round's database: setup +0.133 ns, hold +0.023 ns,
+every group passing.
+
+Antenna
+~~~~~~~
+
+The first full sign-off of the filled database (``signoff run
+signoff/pce.toml -D variant=fill -j 5 --record``, 2,018 s, commit 12b1d50)
+passed every group but ``antenna``::
+
+   FAIL  antenna  0 of 1 items passed
+     fail nets: 1 nets break an antenna rule: net46328 on Metal2 at
+     place46327/A (ratio 245.42, at most 200.00)
+
+The third ECO round's router had inserted a diode three times for this net
+and left the violation, and its stage did not stop on it. Setup was +0.133
+ns, hold +0.023 ns, DRC 0, LVS clean, IR 0.06%, 40.3 mW in that run. The new
+first step of the fill stage, flow/antenna_eco.tcl, gives each violating
+input the smallest larger drive of its cell whose gate brings the ratio to
+80% of the limit, routes its nets again and repeats until no violation is
+left. On the base it took two rounds: place46327 from sg13g2_buf_2 to
+sg13g2_buf_8, after which the rerouted net put eco_load49955/A 2% over the
+limit, and that cell from sg13g2_buf_4 to sg13g2_buf_8.
