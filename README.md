@@ -12,64 +12,59 @@ one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
 ## Status
 
-**Release 1.0 is commit 06a25ba, tagged v1.0.** One clean `make signoff` of
-that commit, in a fresh clone with an empty build folder, rebuilt both
-revisions, wrote their views and ended with both revisions at SIGNOFF PASS,
-both release runs at SIGNOFF PASS and every own check and probe passing
-(runs/release-1.0.rst). Its GDS carries no fill. The figures of the targets
-table below are release 1.0's.
+**Release 1.0 is commit 06a25ba, tagged v1.0.** Its RTL had three faults
+that later runs found, so it is superseded: a point could be accepted while
+another was armed (a revisit started from a stale state word, and a drop
+could spoil the finishing point's state), a state word written while the
+engine was disabled was ignored by the next point of the same index, and
+registers of one reset domain read registers that the other domain's reset
+clears asynchronously. Commit 6de12df mends all three at their causes, with
+the bench runs `point_queue`, `state_write` and `reset_phases`, each seen
+failing on the old RTL (runs/rtl-repairs.rst). Commit 10eec41 brings the
+interface specification up to date.
 
-**Release 1.1, the block's own fill, is not done.** What stands:
+**Both revisions are being laid out again with the repaired RTL**
+(runs/rebuild-repaired.rst), by a new run from synthesis:
 
-- Each revision now gets a fill stage after its ECO rounds (`make fill`,
-  `make fill-trim`): metal fill in the database on Metal1 to Metal5 and
-  TopMetal1, then Activ and GatPoly fill in the GDS; the fill variant is the
-  database that both sign-off configurations read. `make signoff` runs the
-  fill stages, a density run of each revision with the kit's density rules
-  (`make density`) and the fill's timing estimate (`make fill-timing`). The
-  trimmed ECO still starts from the base's unfilled final database.
-- The density run of the filled base ECO GDS (`make density-base`, 2,980 s)
-  passes every density rule of the block's layers, global and per window,
-  but the global Metal2 and Metal3 minimums (29.7% and 33.2%), with no marker
-  of the main rule set; the trimmed revision's was not run.
-- Tried first on the base's finish-stage database (runs/fill-base.rst): with the
-  densest fill that the rules allow, Metal2 reaches about 29.7% and Metal3
-  about 33.3% of the die against the kit's 35% minimum, in three attempts;
-  Activ reaches about 35.6% with the project's two tile sizes; Metal1,
-  Metal4, Metal5 and TopMetal1 reach their minimum.
+- Base revision: rebuilt from RTL to its final database in 3 h 03 min at
+  twelve threads, then filled. Its first sign-off failed only on one antenna
+  violation that the third ECO round's router left; the fill stage now starts
+  with an antenna ECO (flow/antenna_eco.tcl). The sign-off of the mended
+  database is in runs/rebuild-repaired.rst.
+- Trimmed revision: `make trim` from the base's new final database was still
+  in its ECO rounds when this was written.
+
+Release 1.1, the block's own fill, is not done either:
+
+- Each revision gets a fill stage after its ECO rounds (`make fill`,
+  `make fill-trim`): antenna ECO, metal fill in the database on Metal1 to
+  Metal5 and TopMetal1, then Activ and GatPoly fill in the GDS. The fill
+  variant is the database that both sign-off configurations read.
+- The density run of the filled base of release 1.0's layout (`make
+  density-base`, runs/fill-base.rst) passed every density rule of the
+  block's layers, global and per window, but the global Metal2 and Metal3
+  minimums (29.7% and 33.2% against 35%), with the densest fill the rules
+  allow. These misses stand in `signoff/pending`.
 - Sign-off's extraction leaves the fill out (the same SPEF with and without
-  it, net for net), so its slack on a filled database is the slack without
-  fill. A 'tool:' row for each configuration in `signoff/pending` says so,
-  and `make fill-timing` stands in: with the fill drawn as ground in the
-  flow's extraction, the densest fill costs an estimated 0.364 ns of setup and
-  fill kept 1.0 um from wires 0.161 ns on the trial database, against the
-  base's +0.118 ns.
-- The base's ECO database has its fill (`make fill`, runs/fill-base.rst).
-  With that fill drawn as ground in the flow's extraction, setup changes by
-  -0.224 ns and hold by -0.011 ns, so `make fill-timing` estimates setup at
-  -0.106 ns and hold at +0.020 ns: it fails on setup, and the filled base
-  needs an ECO round against the fill's parasitics, which is not written yet.
-- Neither filled revision has been signed off yet: on this machine the base
-  took 6 h 05 min from RTL to its final database at eight threads (3 h 22 min
-  to the finish, then three ECO rounds), and the trimmed revision was not
-  started. Release 1.1's clean `make signoff`
-  is still to run; on such a machine it needs two or more invocations in the
-  same build folder (see below).
+  it, net for net, again on the repaired base), so its slack on a filled
+  database is the slack without fill. A 'tool:' row for each configuration
+  in `signoff/pending` says so, and `make fill-timing` stands in. On release
+  1.0's layout it estimated setup at -0.106 ns with the fill drawn as
+  ground (runs/fill-base.rst), a miss that needs an ECO round against the
+  fill's parasitics, which is not written yet.
 
 Not signed off or not checked:
 
-- Density: Metal2 and Metal3 miss the kit's global 35% minimum (M2.j,
-  M3.j) even with the densest legal fill; the density run's other results are
-  in runs/fill-base.rst. TopMetal2's density rules (TM2.c, TM2.d) are the
-  chip's: the block draws no TopMetal2.
-- Timing with the fill in: open, as above.
 - The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as
   sign-off leaves them out at a release of over 10,000 cells, because they
-  take 92 of the base's 100 minutes of DRC and would keep `make signoff`
-  from its six hours. Both unfilled final databases passed them with no
-  marker in earlier full runs (runs/route-base.rst at the stage inputs of
-  commit 8329887, runs/eco-trim.rst at commit 2e338fc).
+  take most of the DRC time. Both unfilled final databases of the earlier
+  layout passed them with no marker (runs/route-base.rst at the stage inputs
+  of commit 8329887, runs/eco-trim.rst at commit 2e338fc); the repaired
+  layout has not been run with them.
+- TopMetal2's density rules (TM2.c, TM2.d) are the chip's: the block draws
+  no TopMetal2.
 - The SRAMs are black boxes in DRC and LVS (the kit's macros).
+- The bench is built at `LANES = 4` only.
 
 ## Targets and results
 
