@@ -55,3 +55,38 @@ input the smallest larger drive of its cell whose gate brings the ratio to
 left. On the base it took two rounds: place46327 from sg13g2_buf_2 to
 sg13g2_buf_8, after which the rerouted net put eco_load49955/A 2% over the
 limit, and that cell from sg13g2_buf_4 to sg13g2_buf_8.
+
+Sign-off of the mended database (``signoff run signoff/pce.toml -D
+variant=fill -j 5 --record``, 1,837 s, commit 1e56625, runs/signoff.csv)::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   SIGNOFF PASS pce: 30 passed; not applicable: frozen, levels, faults, record
+
+=============================  =====================  =====================
+figure                         release 1.0 layout     repaired RTL layout
+=============================  =====================  =====================
+setup, slow corner             +0.118 ns              +0.133 ns
+hold, every corner and mode    +0.031 ns              +0.024 ns
+SRAM input hold, slow / fast   +0.235 / +0.032 ns     +0.324 / +0.024 ns
+port skew, clock slew          0.195 ns, 111 ps       0.129 ns, 147 ps
+cells placed, utilization      112,428, 69.5%         113,176, 69.8%
+wire                           5.76 m                 5.78 m
+power (typical, an estimate)   40.0 mW                40.3 mW
+static IR drop                 0.06%                  0.06%
+DRC markers, LVS               0, clean               0, clean
+=============================  =====================  =====================
+
+The SRAM input hold comes from ``make sram-hold`` on sign-off's extraction.
+The clock slew of 147 ps is 3 ps under the 150 ps limit. The own checks on
+the filled final database (``make checks-base``) pass: SCAN PASS (9 chains,
+9,746 flops), the four-state reset check, and the floorplan and scan plan.
+Bench, coverage (99.1% of lines, 98.1% of branches) and mutants (30 of 30,
+20 of 20 in control logic) are sign-off's on the same commit.
+
+.. image:: rebuild-base.png
+
+The picture is the filled final database's floorplan with the cells'
+placement density (red dense, blue sparse), made by ``make route-images``.
