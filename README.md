@@ -8,7 +8,7 @@ four ports phase-coherent with one tracking loop per port and a common drift
 term from the source port. Records leave on a 64-bit valid/ready link. It is
 one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Floorplan of the base revision: the four state SRAMs in the corners, the NCO table cluster on the west side and the cells' placement density (red dense, blue sparse) between them; final database with fill, runs/fill-base.rst](runs/fill-base.png)
+![Floorplan of the base revision: the four state SRAMs in the corners, the NCO table cluster on the west side and the cells' placement density (red dense, blue sparse) between them; filled final database of the repaired RTL, runs/rebuild-repaired.rst](runs/rebuild-base.png)
 
 ## Status
 
@@ -26,13 +26,15 @@ interface specification up to date.
 **Both revisions are being laid out again with the repaired RTL**
 (runs/rebuild-repaired.rst), by a new run from synthesis:
 
-- Base revision: rebuilt from RTL to its final database in 3 h 03 min at
-  twelve threads, then filled. Its first sign-off failed only on one antenna
-  violation that the third ECO round's router left; the fill stage now starts
-  with an antenna ECO (flow/antenna_eco.tcl). The sign-off of the mended
-  database is in runs/rebuild-repaired.rst.
+- Base revision: **SIGNOFF PASS** (commit 1e56625, runs/signoff.csv). It was
+  rebuilt from RTL to its final database in 3 h 03 min at twelve threads,
+  then filled. Its first sign-off failed only on one antenna violation that
+  the third ECO round's router left, so the fill stage now starts with an
+  antenna ECO (flow/antenna_eco.tcl), after which sign-off passed every group.
 - Trimmed revision: `make trim` from the base's new final database was still
-  in its ECO rounds when this was written.
+  in its ECO rounds when this was written; its figures below are those of
+  release 1.0's layout, whose RTL lacks the repairs, and its rows of
+  runs/signoff.csv are release 1.0's.
 
 Release 1.1, the block's own fill, is not done either:
 
@@ -68,43 +70,43 @@ Not signed off or not checked:
 
 ## Targets and results
 
-The figures in this section are release 1.0's, on the final databases
-without fill; the fill's figures are in runs/fill-base.rst. The RTL is
-frozen at commit 814ba1d. The base outline is fixed from its
+The base column gives the repaired RTL's filled base (sign-off of commit
+1e56625, runs/signoff.csv, runs/rebuild-repaired.rst). The trimmed column
+is still release 1.0's, on its final database without fill and on the RTL
+before the repairs. The base outline is fixed from its
 netlist (core 2,456.64 x 1,534.68 um, die 2,476.80 x 1,557.36 um,
 3,857,269 um2). The trimmed revision takes 124.74 um off the north (die
 2,476.80 x 1,432.62 um, 3,548,313 um2). Timing figures are from sign-off at
 the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
 uncertainty, on its own extraction of the routed database, unless a row says
 otherwise. The block has one level, so its own timing is the flat timing.
-Base figures: sign-off of the stage inputs of commit 8329887; trimmed
-figures: sign-off of commit 2e338fc; both in runs/signoff.csv. The clean
-run of release 1.0 (commit 06a25ba) gave the same figures from the same
-final databases (runs/release-1.0.rst).
+Trimmed figures: sign-off of commit 2e338fc and the clean run of release
+1.0 (commit 06a25ba, runs/release-1.0.rst).
 
 | target (specification) | base revision | trimmed revision | from |
 |---|---|---|---|
-| 4 samples per cycle in the sustained workload | 4.000 | 4.000 (same RTL) | bench `workload` in each sign-off |
+| 4 samples per cycle in the sustained workload | 4.000 | 4.000 (release 1.0's RTL) | bench `workload` in each sign-off |
 | last sample to last record beat within 17 cycles, the same for every point | 16 cycles | 16 cycles | bench `workload` and `sparse` |
-| correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | same RTL | every bench run; fails on a late correction (`make check-probes`) |
-| core clock 115 MHz (8.695 ns), setup | +0.118 ns | +0.139 ns | sign-off `slack` |
-| hold, every corner and mode | +0.031 ns; SRAM inputs +0.235 ns slow, +0.032 ns fast | +0.033 ns; SRAM inputs +0.490 ns slow, +0.191 ns fast | sign-off `slack`; `make sram-hold` |
+| correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | the same assertion in release 1.0's RTL | every bench run; fails on a late correction (`make check-probes`) |
+| core clock 115 MHz (8.695 ns), setup | +0.133 ns | +0.139 ns | sign-off `slack` |
+| hold, every corner and mode | +0.024 ns; SRAM inputs +0.324 ns slow, +0.024 ns fast | +0.033 ns; SRAM inputs +0.490 ns slow, +0.191 ns fast | sign-off `slack`; `make sram-hold` |
 | slew, capacitance, fanout, port buffers | no pin over its limit | no pin over its limit | sign-off `electrical` |
-| clock skew at the ports, clock slew | 0.195 ns (limit 0.5), 111 ps (limit 150) | 0.215 ns, 101 ps | sign-off `clocks`; runs/clock-tree.rst |
+| clock skew at the ports, clock slew | 0.129 ns (limit 0.5), 147 ps (limit 150) | 0.215 ns, 101 ps | sign-off `clocks`; runs/clock-tree.rst |
 | routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations | the same | sign-off `routing`, `antenna` |
-| DRC, LVS | 0 markers (main and extra rules; density rules not run, no fill); LVS clean with the SRAMs as black boxes | the same | sign-off `drc`, `lvs` |
-| static IR drop within 3% per rail, at the chip grid's feed points | 0.06% VDD, 0.05% VSS | 0.05% VDD, 0.05% VSS | sign-off `ir` at 40.0 mW, typical corner (an estimate) |
+| DRC, LVS | 0 markers (main rules with the fill; extra rules and density rules not run here); LVS clean with the SRAMs as black boxes | 0 markers (main and extra rules, no fill); LVS clean | sign-off `drc`, `lvs` |
+| static IR drop within 3% per rail, at the chip grid's feed points | 0.06% at 40.3 mW | 0.05% VDD, 0.05% VSS at 40.0 mW | sign-off `ir`, typical corner (an estimate) |
 | outline: die area | 3,857,269 um2 (goal at most 3,857,270) | 3,548,313 um2 (goal at most 3,548,314) | sign-off `goals` |
-| planned size: at most 96,000 logic cells | 89,429 (89,444 in sign-off's count) | the same netlist | runs/place-wrapped.rst |
-| full scan, nine chains | 9,745 flops, eight chains of 1,207 or 1,208 and one of 88, each shifts at its traced length | the same chains, SCAN PASS | `scan_shift_check.py` on each final database |
+| planned size: at most 96,000 logic cells | 89,499 in sign-off's count | 89,444, release 1.0's netlist | sign-off `size`; runs/place-wrapped.rst |
+| full scan, nine chains | 9,746 flops, SCAN PASS | 9,745 flops, the same chains as release 1.0's base, SCAN PASS | `scan_shift_check.py` on each final database |
 | only buffers, sizes and hold cells change in the trimmed revision | | 91 cells added, 0 removed, 53 resized; logic proved equal to the base | sign-off `frozen`, `equiv` |
 | pins of the west, east and south edges unchanged, north pins in order | | PASS: 61 west, 108 south, 67 east same, 15 north lowered by 124.74 um | `make compare-pins`, runs/eco-trim.rst |
 | views committed and equal to the built ones | 4 of 4 | 4 of 4 | sign-off `rebuilt` |
-| signed off | SIGNOFF PASS, and at `--release` | SIGNOFF PASS, and at `--release` | runs/signoff.csv, runs/release-1.0.rst |
+| signed off | SIGNOFF PASS (`--release` not run on this layout) | SIGNOFF PASS, and at `--release` (release 1.0) | runs/signoff.csv, runs/release-1.0.rst |
 
-Verification: all eleven bench runs pass, the mutation check catches 30 of 30
-mutants and 20 of 20 in control logic, and coverage is 98.9% of lines and
-97.8% of branches, which CI requires to stay at 90% or more. `make
+Verification: all fourteen bench runs pass (twelve in sign-off's bench), the
+mutation check catches 30 of 30 mutants and 20 of 20 in control logic, and
+coverage is 99.1% of lines and 98.1% of branches (sign-off of commit
+1e56625), which CI requires to stay at 90% or more. `make
 check-probes` shows each own check failing on a bad input: the reset check on
 an RTL copy without one reset, the deadline assertion on a late correction,
 the scan check on a swapped, dropped and SCE-tied flop, and the floorplan
