@@ -142,7 +142,7 @@ Verilator. Other targets:
 | `make cts`, `make route`, `make finish` | clock tree with the port register leaves and early SRAM clocks, global and detailed route, fill and GDS |
 | `make eco` | three ECO rounds on the routed database against sign-off's parasitics, then report and GDS: the base revision's final database |
 | `make trim` | the trimmed revision as an ECO on a copy of the base revision's unfilled final database, then its own ECO rounds |
-| `make fill`, `make fill-trim` | each revision's fill: metal fill in the database, then report and GDS, then Activ and GatPoly fill in the GDS; the fill variant is the signed-off database |
+| `make fill`, `make fill-trim` | each revision's fill: an antenna ECO for what the ECO rounds left, metal fill in the database, then report and GDS, then Activ and GatPoly fill in the GDS; the fill variant is the signed-off database |
 | `make density`, `make density-base`, `make density-trim` | the kit's density rules on each filled GDS (`signoff/pce_density.toml`, `signoff/pce_trim_density.toml`, drc alone), judged by `scripts/density_check.py` |
 | `make fill-estimate`, `make fill-timing` | what the fill costs the timing in the flow's extraction with the fill drawn as ground, and that estimate added to sign-off's slack (sign-off's extraction leaves fill out) |
 | `make signoff` | rebuilds both revisions and their fill, writes the views, runs `signoff` and `signoff --release` on each configuration and the density runs, and runs the own checks, the pin comparison and the routed-database probes |
@@ -178,11 +178,10 @@ build/signoff/summary.txt lists every step as pass or FAIL.
 
 How long it takes depends on the machine. In the clean run of release 1.0
 the base took 2 h 36 min to its final database at eight threads and the whole
-run about 5 h 16 min (runs/release-1.0.rst). On the machine of the latest
-build (runs/fill-base.rst) the same base stages took about 2.3 times as
-long: synthesis to placement 39 min, clock tree 33 min, routing 112 min,
-finish 18 min, then the three ECO rounds; there `make signoff` takes about
-eleven hours and needs more than one invocation. A cut run goes on with a
+run about 5 h 16 min (runs/release-1.0.rst). One machine since took about
+2.3 times as long (runs/fill-base.rst); on the machine of the latest build
+the base took 3 h 03 min at twelve threads, its fill 21 min and its sign-off
+31 min at five (runs/rebuild-repaired.rst). A cut run goes on with a
 second `make signoff` in the same clone and build folder: each stage is
 redone only when the digest of its inputs changed, so finished stages are
 kept, and the sign-off runs, which are not stages, run again.
