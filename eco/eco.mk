@@ -85,6 +85,26 @@ $(PCE_TRIM_DIR)/eco.done: $(PCE_TRIM_DIR)/stamps/eco.sha
 	test -s $(PCE_TRIM_RESULTS)/eco/6_final.odb
 	touch $@
 
+# A fourth round for the trimmed revision, with every rule of the first two and the clock edge rule at
+# 0.19 ns: after three rounds sign-off found one register clock pin at 160 ps against 150 ps at the
+# typical corner (0.196 ns at the slow corner, under the rounds' 0.2 ns) and one table SRAM address input
+# at 0.622 ns against 0.595 ns (the trimmed database of commit 5e9875f, runs/rebuild-repaired.rst)
+PCE_TRIM_CLOCK_EDGE ?= 0.19
+
+$(PCE_TRIM_DIR)/stamps/eco4.sha: $(PCE_TRIM_DIR)/eco.done pce-force
+	@$(call digest,$@,$(PCE_ECO_INPUTS) $(PCE_TRIM_RESULTS)/eco/6_final.odb,$(PCE_ECO_SETUP_MARGIN) \
+	  $(PCE_ECO_HOLD_MARGIN) $(PCE_ECO_SLOW_EDGE) $(PCE_TRIM_CLOCK_EDGE) $(PCE_TRIM_SIGNOFF_ARGS))
+
+$(PCE_TRIM_DIR)/eco4.done: PCE_BUILD = $(PCE_TRIM_DIR)
+$(PCE_TRIM_DIR)/eco4.done: PCE_RESULTS = results/ihp-sg13g2/pce/trim
+$(PCE_TRIM_DIR)/eco4.done: PCE_SIGNOFF_CONFIG = $(PCE_TRIM_SIGNOFF_CONFIG) $(PCE_TRIM_SIGNOFF_ARGS)
+$(PCE_TRIM_DIR)/eco4.done: $(PCE_TRIM_DIR)/stamps/eco4.sha
+	$(call eco_round,eco,eco4,,$(PCE_TRIM_CLOCK_EDGE))
+	cp $(PCE_TRIM_RESULTS)/eco4/6_1_fill.odb $(PCE_TRIM_RESULTS)/eco4/6_final.odb
+	cp $(PCE_TRIM_RESULTS)/eco4/6_1_fill.sdc $(PCE_TRIM_RESULTS)/eco4/6_final.sdc
+	$(call orfs,$(PCE_TRIM_DIR),do-6_final.sdc do-6_report do-gds FLOW_VARIANT=eco4)
+	touch $@
+
 # Pins of the kept edges against the base
 PCE_PINS_BASE ?= $(PCE_TRIM_START)
 PCE_PINS_TRIM ?= $(PCE_TRIM_RESULTS)/fill/6_final.odb

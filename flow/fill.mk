@@ -55,11 +55,11 @@ $(PCE_BUILD)/fill.done: $(PCE_BUILD)/stamps/fill.sha
 	$(call fill_stage,$(PCE_BUILD),eco,fill)
 	touch $@
 
-$(PCE_TRIM_DIR)/stamps/fill.sha: $(PCE_TRIM_DIR)/eco.done pce-force
-	@$(call digest,$@,$(PCE_FILL_INPUTS) $(PCE_TRIM_RESULTS)/eco/6_final.odb,)
+$(PCE_TRIM_DIR)/stamps/fill.sha: $(PCE_TRIM_DIR)/eco4.done pce-force
+	@$(call digest,$@,$(PCE_FILL_INPUTS) $(PCE_TRIM_RESULTS)/eco4/6_final.odb,)
 
 $(PCE_TRIM_DIR)/fill.done: $(PCE_TRIM_DIR)/stamps/fill.sha
-	$(call fill_stage,$(PCE_TRIM_DIR),eco,fill)
+	$(call fill_stage,$(PCE_TRIM_DIR),eco4,fill)
 	touch $@
 
 # Estimate of what the fill costs the timing of build folder PCE_FILL_ESTIMATE_BUILD, with the flow's

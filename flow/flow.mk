@@ -128,7 +128,8 @@ PCE_SIGNOFF_CONFIG ?= signoff/pce.toml
 .PHONY: eco
 eco: $(PCE_BUILD)/eco.done
 
-# Run one ECO round from the final database of variant $(1) into variant $(2)
+# Run one ECO round from the final database of variant $(1) into variant $(2), with environment $(3) and
+# clock edge rule $(4) (PCE_ECO_CLOCK_EDGE when not given)
 define eco_round
 	rm -rf $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2) $(PCE_BUILD)/logs/ihp-sg13g2/pce/$(2) $(PCE_BUILD)/reports/ihp-sg13g2/pce/$(2)
 	mkdir -p $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)
@@ -140,7 +141,7 @@ define eco_round
 	test -s $(PCE_BUILD)/$(2)-parasitics/parasitics/slow_1p08V_125C.spef
 	test -s $(PCE_BUILD)/$(2)-parasitics/parasitics/fast_1p32V_m40C.spef
 	$(3) PCE_SPEF_DIR=$(PCE_BUILD)/$(2)-parasitics/parasitics PCE_ECO_SETUP_MARGIN=$(PCE_ECO_SETUP_MARGIN) \
-	  PCE_ECO_HOLD_MARGIN=$(PCE_ECO_HOLD_MARGIN) PCE_ECO_SLOW_EDGE=$(PCE_ECO_SLOW_EDGE) PCE_ECO_CLOCK_EDGE=$(PCE_ECO_CLOCK_EDGE) \
+	  PCE_ECO_HOLD_MARGIN=$(PCE_ECO_HOLD_MARGIN) PCE_ECO_SLOW_EDGE=$(PCE_ECO_SLOW_EDGE) PCE_ECO_CLOCK_EDGE=$(or $(4),$(PCE_ECO_CLOCK_EDGE)) \
 	  SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1 SKIP_BUFFER_REMOVAL=1 \
 	  $(call orfs,$(PCE_BUILD),run RUN_SCRIPT=$(PCE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco FLOW_VARIANT=$(2))
 	test -s $(PCE_BUILD)/results/ihp-sg13g2/pce/$(2)/6_1_fill.odb
