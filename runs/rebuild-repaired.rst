@@ -90,3 +90,46 @@ Bench, coverage (99.1% of lines, 98.1% of branches) and mutants (30 of 30,
 
 The picture is the filled final database's floorplan with the cells'
 placement density (red dense, blue sparse), made by ``make route-images``.
+
+Trimmed revision
+----------------
+
+``make trim`` at ten threads from the base's new final database (start 20:18
+UTC, beside the base's fill and sign-off): outline trim, cell moves and
+global route 14 min (0 overflow), detailed route 51 min, then the three ECO
+rounds 104 min. The rounds read sign-off's extraction of their start:
+
+=====  ==================  =================  ===============================
+round  setup at its start  hold at its start  cells new or changed, nets
+=====  ==================  =================  ===============================
+1      -1.141 ns           -0.041 ns          345, 657 nets routed again
+2      +0.008 ns           -0.054 ns          47, 91
+3      +0.097 ns           +0.015 ns          3, 6
+=====  ==================  =================  ===============================
+
+The fill stage's antenna ECO found no violation. Sign-off of the filled
+database (``signoff run signoff/pce_trim.toml -D variant=fill -j 12
+--record``, 1,371 s, commit 5e9875f, runs/signoff.csv)::
+
+   FAIL  electrical  13 of 19 items passed
+     fail slew/func/slow_1p08V_125C: 1 pins over; worst
+     gen_lane[3].u_nco.u_table.u_macro/A_ADDR[6] 0.6216 ns (at most 0.5952)
+   FAIL  clocks      14 of 16 items passed
+     fail slew/func/typ_1p20V_25C: 159.92 ps (at most 150),
+     gen_pair[0].u_multiplier_a.partial_sum[2]$_DFFE_PN0P_/CLK; 1 of 9746 pins over
+   SIGNOFF FAIL pce_trim (not signed off): 29 passed; failed: clocks, electrical
+
+Every other group passed: setup +0.127 ns, hold +0.031 ns, port skew 0.104
+ns, DRC 0, LVS clean, IR 0.06%, 40.4 mW, antenna clean, frozen (181 cells
+added, 0 removed, 56 resized against the base's final database, logic
+proved equal). ``make compare-pins`` passes (61 west, 108 south, 67 east
+unchanged, 15 north lowered by 124.74 um), and so do the scan and floorplan
+checks on the filled database and the three routed-database probes.
+
+The register clock pin has 0.196 ns at the slow corner, under the ECO
+rounds' 0.2 ns clock edge rule, and it is the only register clock pin over
+0.185 ns there. The SRAM address input was over sign-off's slew limit after
+the second round, and the third round applies the SRAM output rule alone. A
+fourth round for the trimmed revision with every rule and the clock edge
+rule at 0.19 ns (``eco4`` in eco/eco.mk, commit e539784) now comes before its
+fill; both misses stand in signoff/pending until its database is signed off.
