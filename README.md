@@ -31,10 +31,13 @@ interface specification up to date.
   then filled. Its first sign-off failed only on one antenna violation that
   the third ECO round's router left, so the fill stage now starts with an
   antenna ECO (flow/antenna_eco.tcl), after which sign-off passed every group.
-- Trimmed revision: `make trim` from the base's new final database was still
-  in its ECO rounds when this was written; its figures below are those of
-  release 1.0's layout, whose RTL lacks the repairs, and its rows of
-  runs/signoff.csv are release 1.0's.
+- Trimmed revision: **SIGNOFF FAIL** (commit 5e9875f's database,
+  runs/signoff.csv) on two items, every other group passing: one table SRAM
+  address input at 0.622 ns slew against 0.595 ns, and one register clock
+  pin at 160 ps against 150 ps at the typical corner. Both stand in
+  `signoff/pending`. A fourth trimmed ECO round before the fill (`eco4` in
+  eco/eco.mk) is the fix; its database had not been signed off at this
+  commit.
 
 Release 1.1, the block's own fill, is not done either:
 
@@ -70,38 +73,36 @@ Not signed off or not checked:
 
 ## Targets and results
 
-The base column gives the repaired RTL's filled base (sign-off of commit
-1e56625, runs/signoff.csv, runs/rebuild-repaired.rst). The trimmed column
-is still release 1.0's, on its final database without fill and on the RTL
-before the repairs. The base outline is fixed from its
+Both columns give the repaired RTL's filled layouts (sign-off of commit
+1e56625 for the base and of 5e9875f for the trimmed revision,
+runs/signoff.csv, runs/rebuild-repaired.rst). The base outline is fixed from its
 netlist (core 2,456.64 x 1,534.68 um, die 2,476.80 x 1,557.36 um,
 3,857,269 um2). The trimmed revision takes 124.74 um off the north (die
 2,476.80 x 1,432.62 um, 3,548,313 um2). Timing figures are from sign-off at
 the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
 uncertainty, on its own extraction of the routed database, unless a row says
 otherwise. The block has one level, so its own timing is the flat timing.
-Trimmed figures: sign-off of commit 2e338fc and the clean run of release
-1.0 (commit 06a25ba, runs/release-1.0.rst).
+
 
 | target (specification) | base revision | trimmed revision | from |
 |---|---|---|---|
-| 4 samples per cycle in the sustained workload | 4.000 | 4.000 (release 1.0's RTL) | bench `workload` in each sign-off |
+| 4 samples per cycle in the sustained workload | 4.000 | 4.000 | bench `workload` in each sign-off |
 | last sample to last record beat within 17 cycles, the same for every point | 16 cycles | 16 cycles | bench `workload` and `sparse` |
-| correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | the same assertion in release 1.0's RTL | every bench run; fails on a late correction (`make check-probes`) |
-| core clock 115 MHz (8.695 ns), setup | +0.133 ns | +0.139 ns | sign-off `slack` |
-| hold, every corner and mode | +0.024 ns; SRAM inputs +0.324 ns slow, +0.024 ns fast | +0.033 ns; SRAM inputs +0.490 ns slow, +0.191 ns fast | sign-off `slack`; `make sram-hold` |
-| slew, capacitance, fanout, port buffers | no pin over its limit | no pin over its limit | sign-off `electrical` |
-| clock skew at the ports, clock slew | 0.129 ns (limit 0.5), 147 ps (limit 150) | 0.215 ns, 101 ps | sign-off `clocks`; runs/clock-tree.rst |
+| correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | the same RTL | every bench run; fails on a late correction (`make check-probes`) |
+| core clock 115 MHz (8.695 ns), setup | +0.133 ns | +0.127 ns | sign-off `slack` |
+| hold, every corner and mode | +0.024 ns; SRAM inputs +0.324 ns slow, +0.024 ns fast | +0.031 ns; SRAM input hold not run | sign-off `slack`; `make sram-hold` |
+| slew, capacitance, fanout, port buffers | no pin over its limit | FAIL: one SRAM address input at 0.622 ns against 0.595 ns (pending) | sign-off `electrical` |
+| clock skew at the ports, clock slew | 0.129 ns (limit 0.5), 147 ps (limit 150) | 0.104 ns; FAIL: one clock pin at 160 ps at the typical corner (pending) | sign-off `clocks`; runs/clock-tree.rst |
 | routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations | the same | sign-off `routing`, `antenna` |
-| DRC, LVS | 0 markers (main rules with the fill; extra rules and density rules not run here); LVS clean with the SRAMs as black boxes | 0 markers (main and extra rules, no fill); LVS clean | sign-off `drc`, `lvs` |
-| static IR drop within 3% per rail, at the chip grid's feed points | 0.06% at 40.3 mW | 0.05% VDD, 0.05% VSS at 40.0 mW | sign-off `ir`, typical corner (an estimate) |
+| DRC, LVS | 0 markers (main rules with the fill; extra rules and density rules not run here); LVS clean with the SRAMs as black boxes | the same | sign-off `drc`, `lvs` |
+| static IR drop within 3% per rail, at the chip grid's feed points | 0.06% at 40.3 mW | 0.06% at 40.4 mW | sign-off `ir`, typical corner (an estimate) |
 | outline: die area | 3,857,269 um2 (goal at most 3,857,270) | 3,548,313 um2 (goal at most 3,548,314) | sign-off `goals` |
-| planned size: at most 96,000 logic cells | 89,499 in sign-off's count | 89,444, release 1.0's netlist | sign-off `size`; runs/place-wrapped.rst |
-| full scan, nine chains | 9,746 flops, SCAN PASS | 9,745 flops, the same chains as release 1.0's base, SCAN PASS | `scan_shift_check.py` on each final database |
-| only buffers, sizes and hold cells change in the trimmed revision | | 91 cells added, 0 removed, 53 resized; logic proved equal to the base | sign-off `frozen`, `equiv` |
-| pins of the west, east and south edges unchanged, north pins in order | | PASS: 61 west, 108 south, 67 east same, 15 north lowered by 124.74 um | `make compare-pins`, runs/eco-trim.rst |
+| planned size: at most 96,000 logic cells | 89,499 in sign-off's count | the same netlist | sign-off `size`; runs/place-wrapped.rst |
+| full scan, nine chains | 9,746 flops, SCAN PASS | the same chains, SCAN PASS | `scan_shift_check.py` on each final database |
+| only buffers, sizes and hold cells change in the trimmed revision | | 181 cells added, 0 removed, 56 resized; logic proved equal to the base | sign-off `frozen`, `equiv` |
+| pins of the west, east and south edges unchanged, north pins in order | | PASS: 61 west, 108 south, 67 east same, 15 north lowered by 124.74 um | `make compare-pins`, runs/rebuild-repaired.rst |
 | views committed and equal to the built ones | 4 of 4 | 4 of 4 | sign-off `rebuilt` |
-| signed off | SIGNOFF PASS (`--release` not run on this layout) | SIGNOFF PASS, and at `--release` (release 1.0) | runs/signoff.csv, runs/release-1.0.rst |
+| signed off | SIGNOFF PASS (`--release` not run on this layout) | SIGNOFF FAIL on the two items above | runs/signoff.csv, runs/release-1.0.rst |
 
 Verification: all fourteen bench runs pass (twelve in sign-off's bench), the
 mutation check catches 30 of 30 mutants and 20 of 20 in control logic, and
