@@ -133,3 +133,16 @@ the second round, and the third round applies the SRAM output rule alone. A
 fourth round for the trimmed revision with every rule and the clock edge
 rule at 0.19 ns (``eco4`` in eco/eco.mk, commit e539784) now comes before its
 fill; both misses stand in signoff/pending until its database is signed off.
+
+Fourth trimmed round
+~~~~~~~~~~~~~~~~~~~~
+
+``make fill-trim`` ran the fourth round (``eco4``, ten threads, 26 min) from
+the third round's database, then the fill stage (antenna ECO: no violation)
+at twelve threads. The round started at setup +0.127 ns and hold +0.031 ns
+and changed 4 cells: a buffer for the SRAM address input, a buffer on the
+clock net before the slow register clock pin (1 sink moved behind it), and
+two fanout buffers; 8 nets were routed again. A first sign-off of its
+filled database (killed after 488 s to start the final one) passed the
+``electrical`` and ``clocks`` items and failed only on the two pending rows,
+which nothing failed under any more, so the rows were removed.
