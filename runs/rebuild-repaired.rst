@@ -143,6 +143,22 @@ at twelve threads. The round started at setup +0.127 ns and hold +0.031 ns
 and changed 4 cells: a buffer for the SRAM address input, a buffer on the
 clock net before the slow register clock pin (1 sink moved behind it), and
 two fanout buffers; 8 nets were routed again. A first sign-off of its
-filled database (killed after 488 s to start the final one) passed the
+filled database (stopped after about nine minutes to start the final one) passed the
 ``electrical`` and ``clocks`` items and failed only on the two pending rows,
 which nothing failed under any more, so the rows were removed.
+
+Fill timing estimate
+--------------------
+
+``make fill-timing`` on the filled base of commit 1e56625 (the fill drawn as
+ground in the flow's extraction, an estimate, pessimistic)::
+
+   setup: sign-off +0.133 ns, fill as ground in the flow's extraction -0.318 ns, estimate -0.185 ns
+   FILL TIMING FAIL: setup estimated at -0.185 ns with the fill in
+   hold: sign-off +0.024 ns, fill as ground in the flow's extraction -0.045 ns, estimate -0.021 ns
+   FILL TIMING FAIL: hold estimated at -0.021 ns with the fill in
+
+Sign-off's own extraction of the same database is identical with and
+without the fill (1,060.227 pF at the slow corner, 0 of 112,214 nets
+changed), as on the earlier layout, so the 'tool:' parasitics rows stay.
+The trimmed revision's estimate was not run.

@@ -55,8 +55,9 @@ Release 1.1, the block's own fill, is not done either:
   database is the slack without fill. A 'tool:' row for each configuration
   in `signoff/pending` says so, and `make fill-timing` stands in. On release
   1.0's layout it estimated setup at -0.106 ns with the fill drawn as
-  ground (runs/fill-base.rst), a miss that needs an ECO round against the
-  fill's parasitics, which is not written yet.
+  ground (runs/fill-base.rst), and on the repaired base -0.185 ns setup and
+  -0.021 ns hold (runs/rebuild-repaired.rst): misses that need an ECO round
+  against the fill's parasitics, which is not written yet.
 
 Not signed off or not checked:
 
