@@ -162,3 +162,7 @@ Sign-off's own extraction of the same database is identical with and
 without the fill (1,060.227 pF at the slow corner, 0 of 112,214 nets
 changed), as on the earlier layout, so the 'tool:' parasitics rows stay.
 The trimmed revision's estimate was not run.
+
+Final sign-off of the trimmed revision (``signoff run signoff/pce_trim.toml -D
+variant=fill -j 14 --record``, runs/signoff.csv): SIGNOFF PASS, setup
++0.119 ns, hold +0.029 ns, port skew 0.105 ns, clock slew 129 ps.

@@ -18,16 +18,16 @@ pce,wire_length_um,5.77779e+06
 pce_trim,bench_cycles,7267
 pce_trim,bench_result_latency_cycles,16
 pce_trim,bench_samples_per_cycle,4
-pce_trim,cell_area_um2,1.83544e+06
+pce_trim,cell_area_um2,1.83558e+06
 pce_trim,core_area_um2,3.46372e+06
 pce_trim,die_area_um2,3.54831e+06
 pce_trim,excepted_endpoints,2034
 pce_trim,exceptions,13
-pce_trim,hold_slack_ns,0.030525
+pce_trim,hold_slack_ns,0.028602
 pce_trim,max_delays_ns,28.695
 pce_trim,period_ns,8.695
-pce_trim,power_mw,40.4005
-pce_trim,setup_slack_ns,0.127303
+pce_trim,power_mw,40.4014
+pce_trim,setup_slack_ns,0.118636
 pce_trim,synth_cells,89514
 pce_trim,timed_endpoints,50355
-pce_trim,wire_length_um,5.73813e+06
+pce_trim,wire_length_um,5.74033e+06

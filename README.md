@@ -31,13 +31,9 @@ interface specification up to date.
   then filled. Its first sign-off failed only on one antenna violation that
   the third ECO round's router left, so the fill stage now starts with an
   antenna ECO (flow/antenna_eco.tcl), after which sign-off passed every group.
-- Trimmed revision: **SIGNOFF FAIL** (commit 5e9875f's database,
-  runs/signoff.csv) on two items, every other group passing: one table SRAM
-  address input at 0.622 ns slew against 0.595 ns, and one register clock
-  pin at 160 ps against 150 ps at the typical corner. Both stand in
-  `signoff/pending`. A fourth trimmed ECO round before the fill (`eco4` in
-  eco/eco.mk) is the fix; its database had not been signed off at this
-  commit.
+- Trimmed revision: **SIGNOFF PASS** (runs/signoff.csv, runs/rebuild-repaired.rst)
+  after a fourth trimmed ECO round (`eco4` in eco/eco.mk) mended one SRAM
+  address slew and one clock pin slew that the first sign-off found.
 
 Release 1.1, the block's own fill, is not done either:
 
@@ -75,7 +71,8 @@ Not signed off or not checked:
 ## Targets and results
 
 Both columns give the repaired RTL's filled layouts (sign-off of commit
-1e56625 for the base and of 5e9875f for the trimmed revision,
+1e56625 for the base and of the fourth trimmed round's database for the trimmed
+revision,
 runs/signoff.csv, runs/rebuild-repaired.rst). The base outline is fixed from its
 netlist (core 2,456.64 x 1,534.68 um, die 2,476.80 x 1,557.36 um,
 3,857,269 um2). The trimmed revision takes 124.74 um off the north (die
@@ -90,10 +87,10 @@ otherwise. The block has one level, so its own timing is the flat timing.
 | 4 samples per cycle in the sustained workload | 4.000 | 4.000 | bench `workload` in each sign-off |
 | last sample to last record beat within 17 cycles, the same for every point | 16 cycles | 16 cycles | bench `workload` and `sparse` |
 | correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | the same RTL | every bench run; fails on a late correction (`make check-probes`) |
-| core clock 115 MHz (8.695 ns), setup | +0.133 ns | +0.127 ns | sign-off `slack` |
-| hold, every corner and mode | +0.024 ns; SRAM inputs +0.324 ns slow, +0.024 ns fast | +0.031 ns; SRAM input hold not run | sign-off `slack`; `make sram-hold` |
-| slew, capacitance, fanout, port buffers | no pin over its limit | FAIL: one SRAM address input at 0.622 ns against 0.595 ns (pending) | sign-off `electrical` |
-| clock skew at the ports, clock slew | 0.129 ns (limit 0.5), 147 ps (limit 150) | 0.104 ns; FAIL: one clock pin at 160 ps at the typical corner (pending) | sign-off `clocks`; runs/clock-tree.rst |
+| core clock 115 MHz (8.695 ns), setup | +0.133 ns | +0.119 ns | sign-off `slack` |
+| hold, every corner and mode | +0.024 ns; SRAM inputs +0.324 ns slow, +0.024 ns fast | +0.029 ns; SRAM input hold not run | sign-off `slack`; `make sram-hold` |
+| slew, capacitance, fanout, port buffers | no pin over its limit | no pin over its limit | sign-off `electrical` |
+| clock skew at the ports, clock slew | 0.129 ns (limit 0.5), 147 ps (limit 150) | 0.105 ns, 129 ps | sign-off `clocks`; runs/clock-tree.rst |
 | routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations | the same | sign-off `routing`, `antenna` |
 | DRC, LVS | 0 markers (main rules with the fill; extra rules and density rules not run here); LVS clean with the SRAMs as black boxes | the same | sign-off `drc`, `lvs` |
 | static IR drop within 3% per rail, at the chip grid's feed points | 0.06% at 40.3 mW | 0.06% at 40.4 mW | sign-off `ir`, typical corner (an estimate) |
@@ -103,7 +100,7 @@ otherwise. The block has one level, so its own timing is the flat timing.
 | only buffers, sizes and hold cells change in the trimmed revision | | 181 cells added, 0 removed, 56 resized; logic proved equal to the base | sign-off `frozen`, `equiv` |
 | pins of the west, east and south edges unchanged, north pins in order | | PASS: 61 west, 108 south, 67 east same, 15 north lowered by 124.74 um | `make compare-pins`, runs/rebuild-repaired.rst |
 | views committed and equal to the built ones | 4 of 4 | 4 of 4 | sign-off `rebuilt` |
-| signed off | SIGNOFF PASS (`--release` not run on this layout) | SIGNOFF FAIL on the two items above | runs/signoff.csv, runs/release-1.0.rst |
+| signed off | SIGNOFF PASS (`--release` not run on this layout) | SIGNOFF PASS (`--release` not run on this layout) | runs/signoff.csv, runs/release-1.0.rst |
 
 Verification: all fourteen bench runs pass (twelve in sign-off's bench), the
 mutation check catches 30 of 30 mutants and 20 of 20 in control logic, and
