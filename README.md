@@ -23,7 +23,7 @@ the bench runs `point_queue`, `state_write` and `reset_phases`, each seen
 failing on the old RTL (runs/rtl-repairs.rst). Commit 10eec41 brings the
 interface specification up to date.
 
-**Both revisions are being laid out again with the repaired RTL**
+**Both revisions are laid out again with the repaired RTL and signed off**
 (runs/rebuild-repaired.rst), by a new run from synthesis:
 
 - Base revision: **SIGNOFF PASS** (commit 1e56625, runs/signoff.csv). It was
