@@ -2,6 +2,7 @@
   "top": "pce",
   "files": [
     "rtl/pce_sync.sv",
+    "rtl/pce_sync_clear.sv",
     "rtl/pce_reset_sync.sv",
     "rtl/pce_clock_gate.sv",
     "rtl/pce_sram_256x32.sv",

@@ -539,7 +539,8 @@ and is executed again after the reset. After a core
 reset the state memories are cleared (one word a cycle, so ``seq_ready`` can
 rise, and ``STATE_BUSY`` falls, at the 514th ``clk_core`` edge after
 ``rst_core_n`` is released), records in the
-buffers are lost, and the point number restarts at 0. Table contents are kept.
+buffers are lost, and the point number restarts at 0. Table contents are kept,
+and a table write that a core reset cuts writes no word but its own.
 
 While ``rst_csr_n`` is low, ``csr_ack`` is low and no request is taken. A core
 access already started completes inside the core, and the core drops its

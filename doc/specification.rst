@@ -63,7 +63,8 @@ Timing across levels therefore reduces to the block's own timing.
    * - wrappers
      -
      - ``pce_sram_256x32``, ``pce_sram_512x64``, ``pce_clock_gate``,
-       ``pce_sync``, ``pce_reset_sync``, ``pce_booth_multiplier``
+       ``pce_sync``, ``pce_sync_clear``, ``pce_reset_sync``,
+       ``pce_booth_multiplier``
 
 The multipliers use radix-4 Booth recoding of the multiplier operand as in
 *Projeto de um multiplicador em ponto flutuante* (Nishida, 2013), section 5.5

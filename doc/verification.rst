@@ -135,9 +135,13 @@ Runs
        read and a ``TABLE`` write. The two halves of the register-port reset
        at different core edges, with some held request bits late, and part
        of the register file's sources reset just before the edge that answers
-       a read (``BASE``, ``STATE``). Every access the core runs must be the
-       last one requested and run once, a read answers with its own value or
-       not before the reset, and no other register changes.
+       a read (``BASE``, ``STATE``). Address and data bits that the core reset
+       clears take it just before the edge at which the table SRAMs take a
+       ``TABLE[25]`` write, and the words that a partly cleared address reaches
+       (``TABLE[24]``, 17, 16, 9, 8, 1 and 0) are read back after each trial.
+       Every access the core runs must be the last one requested and run once,
+       a read answers with its own value or not before the reset, and no other
+       register or table word changes.
      - R9
 
 Vector cases

@@ -313,13 +313,12 @@ module pce_register_file (
     end
   end
 
-  // hold the memory access
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_write_data <= '0;
-    end else if (memory_start) begin
+  // Hold the memory access. These registers take no reset, since the strobes
+  // qualify them: the table SRAMs keep their words through a core reset, and a
+  // core reset that meets the edge at which they take a write leaves its
+  // address and data whole, so the write reaches only its own word.
+  always_ff @(posedge clk) begin
+    if (memory_start) begin
       access_write <= request_write;
       access_address <= request_address[12:0];
       access_write_data <= request_write_data;

@@ -23,29 +23,3 @@ module pce_sync #(
   end
 
 endmodule
-
-// Two-stage synchronizer with a synchronous clear and no reset, for a
-// signal whose domain must change only at its own clock edges
-module pce_sync_clear #(
-  parameter int WIDTH = 1
-) (
-  input  logic             clk,
-  input  logic             clear,
-  input  logic [WIDTH-1:0] d,
-  output logic [WIDTH-1:0] q
-);
-
-  logic [WIDTH-1:0] first_stage;
-
-  // capture and settle, or clear both stages at one edge
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      first_stage <= '0;
-      q <= '0;
-    end else begin
-      first_stage <= d;
-      q <= first_stage;
-    end
-  end
-
-endmodule

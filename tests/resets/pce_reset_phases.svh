@@ -14,6 +14,7 @@
   localparam int RESET_FRONT_FIRST = 2;
   localparam int RESET_PORT_FIRST = 3;
   localparam int RESET_CORE_SKEW = 4;
+  localparam int RESET_TABLE_SKEW = 5;
 
   localparam int SWEEP_EDGES = 26;
   localparam int SWEEP_TABLE_INDEX = 25;
@@ -44,6 +45,11 @@
   longint unsigned first_run_cycle = 0;
   longint unsigned first_answer_cycle = 0;
   int unsigned request_runs = 0;
+
+  // memory access bits that a core reset clears
+  logic reset_clears_write = 1'b0;
+  logic [12:0] reset_clears_address = 13'h0;
+  logic [31:0] reset_clears_data = 32'h0;
 
   // trials whose reset met the edge that it aims at
   bit sweep_window_met = 1'b0;
@@ -164,6 +170,46 @@
     return condition ? chosen : other;
   endfunction
 
+  function automatic string join_text(input string first, input string second);
+    if (first == "" || second == "") begin
+      return {first, second};
+    end
+    return {first, " and ", second};
+  endfunction
+
+  // name the set bits of a register
+  function automatic string bit_text(input string name, input logic [31:0] bits);
+    string numbers [$];
+    string text;
+
+    for (int index = 0; index < 32; index++) begin
+      if (bits[index] === 1'b1) begin
+        numbers.push_back($sformatf("%0d", index));
+      end
+    end
+    if (numbers.size() == 0) begin
+      return "";
+    end
+    text = numbers[0];
+    for (int entry = 1; entry < numbers.size(); entry++) begin
+      text = {text, pick_text(entry == numbers.size() - 1, " and ", ", "), numbers[entry]};
+    end
+    return $sformatf("%s bit%s %s", name, pick_text(numbers.size() > 1, "s", ""), text);
+  endfunction
+
+  // access bits that each table write variant takes the reset on early
+  function automatic logic [12:0] early_address_bits(input int variant);
+    case (variant)
+      0: return 13'h0001;
+      1: return 13'h0018;
+      default: return 13'h0009;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] early_data_bits(input int variant);
+    return variant == 2 ? 32'h2200_0000 : 32'h0;
+  endfunction
+
   function automatic string reset_label(input int reset_kind, input int variant, input int edge_index);
     string late;
     string held;
@@ -197,7 +243,29 @@
         end
         return $sformatf("port half 1.0 ns and front half 0.5 ns before core edge %0d%s%s", edge_index + 1, late, held);
       end
+      RESET_TABLE_SKEW: begin
+        late = join_text(bit_text("access_address", 32'(early_address_bits(variant) & reset_clears_address)),
+                         bit_text("access_write_data", early_data_bits(variant) & reset_clears_data));
+        held = join_text(bit_text("access_address", 32'(early_address_bits(variant) & ~reset_clears_address)),
+                         bit_text("access_write_data", early_data_bits(variant) & ~reset_clears_data));
+        if (late == "") begin
+          late = $sformatf("core reset 0.5 ns after core edge %0d", edge_index + 1);
+        end else begin
+          late = $sformatf("core reset reaching %s 0.5 ns before core edge %0d and table_strobe, access_write and the rest 0.5 ns after it",
+                           late, edge_index + 1);
+        end
+        if (held != "") begin
+          late = {late, ", ", held, " not forced because the core reset keeps ",
+                  pick_text($countones(early_address_bits(variant) & ~reset_clears_address)
+                            + $countones(early_data_bits(variant) & ~reset_clears_data) > 1, "them", "it")};
+        end
+        return late;
+      end
       default: begin
+        if (variant == 2 && reset_clears_address[0] !== 1'b1) begin
+          return $sformatf("core reset 0.5 ns after core edge %0d, the state half select not forced because the core reset keeps it",
+                           edge_index + 1);
+        end
         late = "the state half select";
         if (variant < 2) begin
           late = pick_text(variant == 0, "BASE[2] bits 31:16", "BASE[2] bits 15:0");
@@ -248,6 +316,9 @@
   // flop or a lone reset half can look to them like a change of held data and
   // stop the simulation before the checks report.
   task automatic apply_sweep_reset(input int reset_kind, input int variant);
+    logic [12:0] address_bits;
+    logic [31:0] data_bits;
+
     case (reset_kind)
       RESET_CSR_PIN, RESET_CORE_PIN: begin
         #(pin_offset(variant));
@@ -316,6 +387,53 @@
         release dut.u_csr.u_register_file.u_request_sync.q;
       end
 
+      // The table SRAMs take the write at this edge. Only the access bits
+      // that the core reset clears are forced, because a bit that keeps its
+      // value through the reset would otherwise be cleared by the testbench.
+      RESET_TABLE_SKEW: begin
+        #(core_period_ns - 0.5);
+        $assertoff(0, dut.u_csr);
+        sweep_window_met = dut.u_csr.u_register_file.table_strobe === 1'b1
+                           && dut.u_csr.u_register_file.access_write === 1'b1;
+        address_bits = early_address_bits(variant) & reset_clears_address;
+        data_bits = early_data_bits(variant) & reset_clears_data;
+        if (address_bits[0] === 1'b1) begin
+          force dut.u_csr.u_register_file.access_address[0] = 1'b0;
+        end
+        if (address_bits[3] === 1'b1) begin
+          force dut.u_csr.u_register_file.access_address[3] = 1'b0;
+        end
+        if (address_bits[4] === 1'b1) begin
+          force dut.u_csr.u_register_file.access_address[4] = 1'b0;
+        end
+        if (data_bits[25] === 1'b1) begin
+          force dut.u_csr.u_register_file.access_write_data[25] = 1'b0;
+        end
+        if (data_bits[29] === 1'b1) begin
+          force dut.u_csr.u_register_file.access_write_data[29] = 1'b0;
+        end
+        #1.0;
+        rst_core_n = 1'b0;
+        #30.0;
+        if (address_bits[0] === 1'b1) begin
+          release dut.u_csr.u_register_file.access_address[0];
+        end
+        if (address_bits[3] === 1'b1) begin
+          release dut.u_csr.u_register_file.access_address[3];
+        end
+        if (address_bits[4] === 1'b1) begin
+          release dut.u_csr.u_register_file.access_address[4];
+        end
+        if (data_bits[25] === 1'b1) begin
+          release dut.u_csr.u_register_file.access_write_data[25];
+        end
+        if (data_bits[29] === 1'b1) begin
+          release dut.u_csr.u_register_file.access_write_data[29];
+        end
+        #30.0;
+        release_core_reset();
+      end
+
       // Part of the register file's sources take the core reset 0.5 ns before
       // the edge and the rest 0.5 ns after it. The forced bits hold their reset
       // values, so releasing them after the reset leaves the reset in charge.
@@ -328,7 +446,7 @@
         if (variant == 1) begin
           force dut.u_csr.u_register_file.base[79:64] = 16'h0000;
         end
-        if (variant == 2) begin
+        if (variant == 2 && reset_clears_address[0] === 1'b1) begin
           force dut.u_csr.u_register_file.access_address[0] = 1'b0;
         end
         #1.0;
@@ -375,6 +493,61 @@
     finish_fail($sformatf("no register edge %0d thirds of a core period before a core edge", window));
   endtask
 
+  // Read the table words that a partly cleared TABLE[25] address reaches.
+  // A changed word is written back, so that the next trial starts from the
+  // known table.
+  task automatic check_partial_addresses();
+    logic [31:0] value;
+
+    for (int index = 0; index < 32; index++) begin
+      if ((index & ~SWEEP_TABLE_INDEX) == 0 && index != SWEEP_TABLE_INDEX) begin
+        read_register(ADDR_TABLE + 16'(index), value);
+        expect_true(value === table_word(index),
+                    $sformatf("%s: TABLE[%0d] changed to 0x%08h, expected it to keep 0x%08h", sweep_label, index, value,
+                              table_word(index)));
+        if (value !== table_word(index)) begin
+          write_register(ADDR_TABLE + 16'(index), table_word(index));
+        end
+      end
+    end
+  endtask
+
+  // Set the memory access bits through a TABLE[255] write of all ones, then
+  // pulse the core reset with no access pending and keep the bits that went
+  // to zero.
+  task automatic find_access_reset_bits();
+    sweep_label = "access reset bits";
+    set_enable(1'b0);
+    write_register(ADDR_TABLE + 16'd255, 32'hFFFF_FFFF);
+    wait_core_cycles(2);
+    expect_true(dut.u_csr.u_register_file.access_write === 1'b1
+                && dut.u_csr.u_register_file.access_address[8:0] === 9'h1FF
+                && dut.u_csr.u_register_file.access_write_data === 32'hFFFF_FFFF,
+                $sformatf("%s: write TABLE[255] = 0xffffffff left access_write %0b, access_address 0x%04h, access_write_data 0x%08h",
+                          sweep_label, dut.u_csr.u_register_file.access_write, dut.u_csr.u_register_file.access_address,
+                          dut.u_csr.u_register_file.access_write_data));
+
+    // pulse the core reset alone
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    #60.0;
+    release_core_reset();
+    wait_core_cycles(4);
+    expect_reset_values();
+    reset_clears_write = dut.u_csr.u_register_file.access_write === 1'b0;
+    for (int index = 0; index < 9; index++) begin
+      reset_clears_address[index] = dut.u_csr.u_register_file.access_address[index] === 1'b0;
+    end
+    for (int index = 0; index < 32; index++) begin
+      reset_clears_data[index] = dut.u_csr.u_register_file.access_write_data[index] === 1'b0;
+    end
+    $display("a core reset clears access_write %0b, access_address 0x%03h of 0x1ff and access_write_data 0x%08h of 0xffffffff",
+             reset_clears_write, reset_clears_address, reset_clears_data);
+
+    // restore the table word
+    write_register(ADDR_TABLE + 16'd255, table_word(255));
+  endtask
+
   // one access with one reset
   task automatic sweep_trial(input int access, input int reset_kind, input int variant, input int edge_index, input int window);
     logic [15:0] address;
@@ -390,7 +563,7 @@
     longint unsigned done_cycle;
     string outcome;
 
-    core_side = reset_kind == RESET_CORE_PIN || reset_kind == RESET_CORE_SKEW;
+    core_side = reset_kind == RESET_CORE_PIN || reset_kind == RESET_CORE_SKEW || reset_kind == RESET_TABLE_SKEW;
     enabled_access = access != SWEEP_TABLE_WRITE && access != SWEEP_STATE_READ;
     sweep_trials++;
     sweep_label = "setup";
@@ -553,6 +726,9 @@
                   $sformatf("%s: TABLE[%0d] reads 0x%08h, expected %s", sweep_label, SWEEP_TABLE_INDEX, value,
                             pick_text(core_side || completed, $sformatf("0x%08h", data), $sformatf("0x%08h or 0x%08h", previous, data))));
       sweep_table_value = value;
+      if (reset_kind == RESET_TABLE_SKEW) begin
+        check_partial_addresses();
+      end
     end
     if (enabled_access && !core_side) begin
       check_register(ADDR_CONTROL, 32'h1);
@@ -679,10 +855,25 @@
     $display("core resets during TABLE writes");
     sweep_block(SWEEP_TABLE_WRITE, RESET_CORE_PIN, 0, 2);
 
+    // find the access bits that a core reset clears
+    find_access_reset_bits();
+
     // sweep core resets with skew at the answering edge
     $display("core resets with skew during BASE[2] and STATE reads");
     sweep_block(SWEEP_BASE_READ, RESET_CORE_SKEW, 0, 1);
     sweep_block(SWEEP_STATE_READ, RESET_CORE_SKEW, 2, 2);
+
+    // write the words that a partly cleared address reaches
+    set_enable(1'b0);
+    for (int index = 0; index < 32; index++) begin
+      if ((index & ~SWEEP_TABLE_INDEX) == 0 && index != SWEEP_TABLE_INDEX) begin
+        write_register(ADDR_TABLE + 16'(index), table_word(index));
+      end
+    end
+
+    // sweep core resets with skew at the table write edge
+    $display("core resets with skew during TABLE writes");
+    sweep_block(SWEEP_TABLE_WRITE, RESET_TABLE_SKEW, 0, 2);
     execution_watch_on = 1'b0;
 
     // check the engine and registers after the last reset
