@@ -33,6 +33,7 @@ include tests/checks.mk
 -include flow/ci.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include eco/function.mk
 include flow/fill.mk
 
 # Rebuild both revisions and sign them off from a clean checkout. The base runs through its ECO alone
@@ -145,7 +146,7 @@ signoff-trim-side:
 
 signoff:
 	@mkdir -p build/signoff && rm -f $(PCE_SIGNOFF_SUMMARY)
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco function-synth
 	$(MAKE) --no-print-directory -j 2 signoff-base-side trim
 	@test -s $(PCE_TRIM_DIR)/$(PCE_ECO_RESULTS)/6_final.odb || echo "FAIL  trimmed ECO" >> $(PCE_SIGNOFF_SUMMARY)
 	@test ! -s $(PCE_TRIM_DIR)/$(PCE_ECO_RESULTS)/6_final.odb || $(MAKE) --no-print-directory signoff-trim-side

@@ -104,8 +104,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both revisions, and ``make views-base`` or
-``make views-trim`` those of one. They are written from the revision's final
-database, which is the last round of its timing ECO, and from sign-off's
+``make views-trim`` those of one. They are written from the revision's
+signed-off database, its filled final database, and from sign-off's
 extraction of that database. Each revision's folder under ``build/views/``
 contains the files below. The abstract and the three timing models are also
 kept in ``views/base/`` and ``views/trim/``, and the first line of each names

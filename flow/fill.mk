@@ -1,7 +1,8 @@
 # Fill of each revision's final database, the last stage of each revision
 #
-# The fill variant of a build folder starts from the ECO's final database (variant eco), which stays
-# unfilled: the trimmed revision starts from the base's, and its [frozen] start is that database too.
+# The fill variant of a build folder starts from the functional ECO's final database (variant function,
+# eco/function.mk), which stays unfilled. The trimmed revision starts from the base's timing ECO (variant
+# eco), and its [frozen] start is the base's function variant, which has the same functional change.
 # flow/fill.tcl adds the metal fill in the database (density_fill, so that sign-off's extraction, the
 # router's checker and the routing trace see it), the flow's own final report and GDS follow, and
 # scripts/fill_active.py then adds the Activ and GatPoly fill to that GDS alone, in the top cell. The
@@ -48,18 +49,18 @@ fill-trim: $(PCE_TRIM_DIR)/fill.done
 fill-variant:
 	$(call fill_stage,$(PCE_BUILD),$(PCE_FILL_FROM),$(PCE_FILL_TO))
 
-$(PCE_BUILD)/stamps/fill.sha: $(PCE_BUILD)/eco.done pce-force
-	@$(call digest,$@,$(PCE_FILL_INPUTS) $(PCE_BUILD)/$(PCE_ECO_RESULTS)/6_final.odb,)
+$(PCE_BUILD)/stamps/fill.sha: $(PCE_BUILD)/function.done pce-force
+	@$(call digest,$@,$(PCE_FILL_INPUTS) $(PCE_BUILD)/results/ihp-sg13g2/pce/function/6_final.odb,)
 
 $(PCE_BUILD)/fill.done: $(PCE_BUILD)/stamps/fill.sha
-	$(call fill_stage,$(PCE_BUILD),eco,fill)
+	$(call fill_stage,$(PCE_BUILD),function,fill)
 	touch $@
 
-$(PCE_TRIM_DIR)/stamps/fill.sha: $(PCE_TRIM_DIR)/eco4.done pce-force
-	@$(call digest,$@,$(PCE_FILL_INPUTS) $(PCE_TRIM_RESULTS)/eco4/6_final.odb,)
+$(PCE_TRIM_DIR)/stamps/fill.sha: $(PCE_TRIM_DIR)/function.done pce-force
+	@$(call digest,$@,$(PCE_FILL_INPUTS) $(PCE_TRIM_RESULTS)/function/6_final.odb,)
 
 $(PCE_TRIM_DIR)/fill.done: $(PCE_TRIM_DIR)/stamps/fill.sha
-	$(call fill_stage,$(PCE_TRIM_DIR),eco4,fill)
+	$(call fill_stage,$(PCE_TRIM_DIR),function,fill)
 	touch $@
 
 # Estimate of what the fill costs the timing of build folder PCE_FILL_ESTIMATE_BUILD, with the flow's

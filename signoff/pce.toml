@@ -2,15 +2,16 @@
 include = ["signoff/pce.limits.toml", "signoff/pce_feed.toml"]
 design = "design.json"
 
-# Flow build folder and variant: base is the routed flow, eco its timing ECO (make eco), and fill the
-# ECO's final database with the block's fill (make fill), which is the signed-off database
-# (-D flow=build/NAME -D variant=fill)
+# Flow build folder and variant: base is the routed flow, eco its timing ECO (make eco), function the
+# functional ECO on it (make function), and fill that database with the block's fill (make fill), which
+# is the signed-off database (-D flow=build/NAME -D variant=fill). The netlist is the present RTL's own
+# synthesis (make function-synth).
 [vars]
 flow = "build/flow"
 variant = "fill"
 
 [files]
-synth = "$flow/results/ihp-sg13g2/pce/base/1_2_yosys.v"
+synth = "$flow/function-synth/results/ihp-sg13g2/pce/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/pce/$variant/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/pce/$variant/6_final.gds"
 
@@ -21,8 +22,9 @@ gds = "$flow/results/ihp-sg13g2/pce/$variant/6_final.gds"
 # documentation (SG13G2 Klayout-DRC, the note on rule sets) calls residual rules, not verified or tested
 # and slower, is left out, as sign-off leaves it out at a release of over 10,000 cells. On this block it
 # takes 92 of the 100 minutes of DRC, which a clean make signoff cannot spend on the trimmed revision's
-# critical path. Each revision passed the extra rules too, in a full run on its final database with this
-# key unset (runs/route-base.rst, runs/eco-trim.rst).
+# critical path. Release 1.0's layout of each revision passed the extra rules too, in a full run on its
+# final database with this key unset (runs/route-base.rst, runs/eco-trim.rst). The present layouts have
+# not been run with them.
 [decks]
 extra_rules = false
 

@@ -3,20 +3,20 @@ include = ["signoff/pce.limits.toml", "signoff/pce_trim_feed.toml"]
 design = "design.json"
 
 # Trimmed flow folder and variant (make trim, then make fill-trim: fill is the signed-off database),
-# and the base flow folder whose synthesis and unfilled final database the ECO starts from
-# (-D flow=build/NAME -D base=build/NAME)
+# and the base flow folder whose unfilled final database the ECO starts from, whose present-RTL
+# synthesis is the netlist and whose functional ECO is the frozen start (-D flow=build/NAME -D base=build/NAME)
 [vars]
 flow = "build/trim"
 variant = "fill"
 base = "build/flow"
 
 [files]
-synth = "$base/results/ihp-sg13g2/pce/base/1_2_yosys.v"
+synth = "$base/function-synth/results/ihp-sg13g2/pce/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/pce/$variant/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/pce/$variant/6_final.gds"
 
 [frozen]
-start = "$base/results/ihp-sg13g2/pce/eco/6_final.odb"
+start = "$base/results/ihp-sg13g2/pce/function/6_final.odb"
 keep = ["logic", "pin_order", "pins"]
 except = ["seq_*"]
 reason = "the sequencer pins (seq_*) move down with the north edge, which loses a strip of 124.74 um; they keep their layer, x and order"
@@ -33,8 +33,9 @@ max = 3548314
 # documentation (SG13G2 Klayout-DRC, the note on rule sets) calls residual rules, not verified or tested
 # and slower, is left out, as sign-off leaves it out at a release of over 10,000 cells. On this block it
 # takes 92 of the 100 minutes of DRC, which a clean make signoff cannot spend on the trimmed revision's
-# critical path. Each revision passed the extra rules too, in a full run on its final database with this
-# key unset (runs/route-base.rst, runs/eco-trim.rst).
+# critical path. Release 1.0's layout of each revision passed the extra rules too, in a full run on its
+# final database with this key unset (runs/route-base.rst, runs/eco-trim.rst). The present layouts have
+# not been run with them.
 [decks]
 extra_rules = false
 
