@@ -72,11 +72,11 @@ dict for {register tied} $netlist_flops {
 }
 puts "function_eco: [llength $targets] flops to take out of reset"
 
-# Nothing to change: write the database as it is
+# Write the database as it is when nothing changes
 if {[llength $targets] == 0} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  return
+  exit
 }
 
 # Take the fill out and note where every cell stands
