@@ -244,3 +244,21 @@ the utilization of the core by cells and macros at the last stage reached.
      - 0
      - 0 markers of the main rule set; density: all rules of the block's layers pass but M2.j (29.7%) and M3.j (33.3%)
      - 1,397,687 um2
+   * - Core reset at a table write, functional ECO of the base revision (runs/table-write-reset.rst)
+     - 568962e
+     - functional ECO on the routed database, fill, sign-off: SIGNOFF PASS
+     - +0.132
+     - 0
+     - +0.023
+     - 0
+     - 0 (deck without extra rules; density rules not run)
+     - S not measured for this netlist, 69.8%
+   * - the same, trimmed revision
+     - 568962e
+     - functional ECO on the routed database, fill, sign-off: SIGNOFF PASS
+     - +0.119
+     - 0
+     - +0.031
+     - 0
+     - 0 (deck without extra rules; density rules not run)
+     - S not measured for this netlist, 76.1%

@@ -8,32 +8,43 @@ four ports phase-coherent with one tracking loop per port and a common drift
 term from the source port. Records leave on a 64-bit valid/ready link. It is
 one flat block in IHP SG13G2 at 115 MHz with eight SRAM macros.
 
-![Floorplan of the base revision: the four state SRAMs in the corners, the NCO table cluster on the west side and the cells' placement density (red dense, blue sparse) between them; filled final database of the repaired RTL, runs/rebuild-repaired.rst](runs/rebuild-base.png)
+![Floorplan of the base revision: the four state SRAMs in the corners, the NCO table cluster on the west side and the cells' placement density (red dense, blue sparse) between them; filled final database of the functional ECO, runs/table-write-reset.rst](runs/function-base.png)
 
 ## Status
 
-**Release 1.0 is commit 06a25ba, tagged v1.0.** Its RTL had three faults
-that later runs found, so it is superseded: a point could be accepted while
-another was armed (a revisit started from a stale state word, and a drop
-could spoil the finishing point's state), a state word written while the
-engine was disabled was ignored by the next point of the same index, and
-registers of one reset domain read registers that the other domain's reset
-clears asynchronously. Commit 6de12df mends all three at their causes, with
-the bench runs `point_queue`, `state_write` and `reset_phases`, each seen
-failing on the old RTL (runs/rtl-repairs.rst). Commit 10eec41 brings the
-interface specification up to date.
+**Release 1.0 is commit 06a25ba, tagged v1.0.** Its RTL had faults that
+later runs found, so it is superseded. Commit 6de12df mends three of them:
+a point could be accepted while another was armed, a state word written
+while the engine was disabled was ignored by the next point of the same
+index, and registers of one reset domain read registers that the other
+domain's reset clears asynchronously (bench runs `point_queue`,
+`state_write` and `reset_phases`, runs/rtl-repairs.rst). Commit 5322f6a
+mends a fourth: a core reset that met the edge at which a table SRAM takes
+a `TABLE` write could write another table word, because the SRAMs took
+address and data from registers that the core reset clears. Those
+registers now take no reset, and `reset_phases` sweeps that case, seen
+failing on the RTL of 4bee04a (runs/table-write-reset.rst). Commit 10eec41
+brings the interface specification up to date.
 
-**Both revisions are laid out again with the repaired RTL and signed off**
-(runs/rebuild-repaired.rst), by a new run from synthesis:
+**Both revisions carry the RTL of commit 5322f6a and are signed off**
+(runs/table-write-reset.rst). Their layouts are those of the repaired RTL of
+6de12df (runs/rebuild-repaired.rst), brought to the present RTL by a
+functional ECO on each routed database (`make function`, `make
+function-trim`, eco/function.mk): 46 flops taken out of reset by tie cells,
+4 reset buffers removed, 58 nets routed again, then the fill.
 
-- Base revision: **SIGNOFF PASS** (commit 1e56625, runs/signoff.csv). It was
-  rebuilt from RTL to its final database in 3 h 03 min at twelve threads,
-  then filled. Its first sign-off failed only on one antenna violation that
-  the third ECO round's router left, so the fill stage now starts with an
-  antenna ECO (flow/antenna_eco.tcl), after which sign-off passed every group.
-- Trimmed revision: **SIGNOFF PASS** (runs/signoff.csv, runs/rebuild-repaired.rst)
-  after a fourth trimmed ECO round (`eco4` in eco/eco.mk) mended one SRAM
-  address slew and one clock pin slew that the first sign-off found.
+- Base revision: **SIGNOFF PASS** (commit 568962e, runs/signoff.csv),
+  setup +0.132 ns, hold +0.023 ns, logic proved equal to the present RTL's
+  synthesis and to the RTL.
+- Trimmed revision: **SIGNOFF PASS** (commit 568962e, runs/signoff.csv),
+  setup +0.119 ns, hold +0.031 ns.
+
+The signed-off databases were built by `make eco` and `make trim` at the
+stage inputs of commit 4bee04a, then, at commit 568962e, `make function -o
+build/flow/eco.done`, `make function-trim -o build/trim/eco4.done`, `make
+fill` and `make fill-trim`. A `make signoff` from an empty build folder
+lays out the present RTL from synthesis, where the functional ECO changes
+nothing. That run has not been made, so its layout is not signed off.
 
 Release 1.1, the block's own fill, is not done either:
 
@@ -44,25 +55,27 @@ Release 1.1, the block's own fill, is not done either:
 - The density run of the filled base of release 1.0's layout (`make
   density-base`, runs/fill-base.rst) passed every density rule of the
   block's layers, global and per window, but the global Metal2 and Metal3
-  minimums (29.7% and 33.2% against 35%), with the densest fill the rules
-  allow. These misses stand in `signoff/pending`.
+  minimums (29.7% and 33.3% against 35%), with the densest fill the rules
+  allow. These misses stand in `signoff/pending`. The density runs were not
+  made on the present layouts.
 - Sign-off's extraction leaves the fill out (the same SPEF with and without
-  it, net for net, again on the repaired base), so its slack on a filled
-  database is the slack without fill. A 'tool:' row for each configuration
-  in `signoff/pending` says so, and `make fill-timing` stands in. On release
-  1.0's layout it estimated setup at -0.106 ns with the fill drawn as
-  ground (runs/fill-base.rst), and on the repaired base -0.185 ns setup and
-  -0.021 ns hold (runs/rebuild-repaired.rst): misses that need an ECO round
-  against the fill's parasitics, which is not written yet.
+  it, net for net, on the repaired base), so its slack on a filled database
+  is the slack without fill. A 'tool:' row for each configuration in
+  `signoff/pending` says so, and `make fill-timing` stands in. On the
+  present layouts it estimates setup at -0.186 ns (base) and -0.205 ns
+  (trimmed) and hold at -0.023 ns (base) with the fill drawn as ground
+  (runs/table-write-reset.rst), misses that need an ECO round against the fill's parasitics, which is not
+  written yet.
 
 Not signed off or not checked:
 
+- `signoff run --release` was not run on the present layouts.
 - The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as
   sign-off leaves them out at a release of over 10,000 cells, because they
-  take most of the DRC time. Both unfilled final databases of the earlier
+  take most of the DRC time. Both unfilled final databases of release 1.0's
   layout passed them with no marker (runs/route-base.rst at the stage inputs
-  of commit 8329887, runs/eco-trim.rst at commit 2e338fc); the repaired
-  layout has not been run with them.
+  of commit 8329887, runs/eco-trim.rst at commit 2e338fc); the present
+  layouts have not been run with them.
 - TopMetal2's density rules (TM2.c, TM2.d) are the chip's: the block draws
   no TopMetal2.
 - The SRAMs are black boxes in DRC and LVS (the kit's macros).
@@ -70,16 +83,15 @@ Not signed off or not checked:
 
 ## Targets and results
 
-Both columns give the repaired RTL's filled layouts (sign-off of commit
-1e56625 for the base and of the fourth trimmed round's database for the trimmed
-revision,
-runs/signoff.csv, runs/rebuild-repaired.rst). The base outline is fixed from its
-netlist (core 2,456.64 x 1,534.68 um, die 2,476.80 x 1,557.36 um,
-3,857,269 um2). The trimmed revision takes 124.74 um off the north (die
-2,476.80 x 1,432.62 um, 3,548,313 um2). Timing figures are from sign-off at
-the slow corner (1.08 V, 125 C) with 5% OCV and the specification's
-uncertainty, on its own extraction of the routed database, unless a row says
-otherwise. The block has one level, so its own timing is the flat timing.
+Both columns give the filled layouts of the functional ECO (sign-off of
+commit 568962e, runs/signoff.csv, runs/table-write-reset.rst). The base
+outline is fixed from its netlist (core 2,456.64 x 1,534.68 um, die 2,476.80
+x 1,557.36 um, 3,857,269 um2). The trimmed revision takes 124.74 um off the
+north (die 2,476.80 x 1,432.62 um, 3,548,313 um2). Timing figures are from
+sign-off at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty, on its own extraction of the routed database,
+unless a row says otherwise. The block has one level, so its own timing is
+the flat timing.
 
 
 | target (specification) | base revision | trimmed revision | from |
@@ -87,25 +99,27 @@ otherwise. The block has one level, so its own timing is the flat timing.
 | 4 samples per cycle in the sustained workload | 4.000 | 4.000 | bench `workload` in each sign-off |
 | last sample to last record beat within 17 cycles, the same for every point | 16 cycles | 16 cycles | bench `workload` and `sparse` |
 | correction within 12 cycles of a reference sample | 8 edges, held by the RTL assertion `correction_deadline` | the same RTL | every bench run; fails on a late correction (`make check-probes`) |
-| core clock 115 MHz (8.695 ns), setup | +0.133 ns | +0.119 ns | sign-off `slack` |
-| hold, every corner and mode | +0.024 ns; SRAM inputs +0.324 ns slow, +0.024 ns fast | +0.029 ns; SRAM input hold not run | sign-off `slack`; `make sram-hold` |
+| core clock 115 MHz (8.695 ns), setup | +0.132 ns | +0.119 ns | sign-off `slack` |
+| setup with the fill in (an estimate) | -0.186 ns | -0.205 ns | `make fill-timing` |
+| hold, every corner and mode | +0.023 ns; SRAM inputs +0.322 ns slow, +0.023 ns fast | +0.031 ns; SRAM inputs +0.347 ns slow, +0.031 ns fast | sign-off `slack`; `make sram-hold` |
+| hold with the fill in (an estimate) | -0.023 ns | +0.015 ns | `make fill-timing` |
 | slew, capacitance, fanout, port buffers | no pin over its limit | no pin over its limit | sign-off `electrical` |
 | clock skew at the ports, clock slew | 0.129 ns (limit 0.5), 147 ps (limit 150) | 0.105 ns, 129 ps | sign-off `clocks`; runs/clock-tree.rst |
 | routing on Metal1 to Metal5 | 0 overflow, 0 router violations, 0 antenna violations | the same | sign-off `routing`, `antenna` |
 | DRC, LVS | 0 markers (main rules with the fill; extra rules and density rules not run here); LVS clean with the SRAMs as black boxes | the same | sign-off `drc`, `lvs` |
 | static IR drop within 3% per rail, at the chip grid's feed points | 0.06% at 40.3 mW | 0.06% at 40.4 mW | sign-off `ir`, typical corner (an estimate) |
 | outline: die area | 3,857,269 um2 (goal at most 3,857,270) | 3,548,313 um2 (goal at most 3,548,314) | sign-off `goals` |
-| planned size: at most 96,000 logic cells | 89,499 in sign-off's count | the same netlist | sign-off `size`; runs/place-wrapped.rst |
+| planned size: at most 96,000 logic cells | 89,614 in sign-off's count | the same netlist | sign-off `size`; runs/place-wrapped.rst |
 | full scan, nine chains | 9,746 flops, SCAN PASS | the same chains, SCAN PASS | `scan_shift_check.py` on each final database |
-| only buffers, sizes and hold cells change in the trimmed revision | | 181 cells added, 0 removed, 56 resized; logic proved equal to the base | sign-off `frozen`, `equiv` |
-| pins of the west, east and south edges unchanged, north pins in order | | PASS: 61 west, 108 south, 67 east same, 15 north lowered by 124.74 um | `make compare-pins`, runs/rebuild-repaired.rst |
+| only buffers, sizes and hold cells change in the trimmed revision | | 185 cells added, 0 removed, 56 resized; logic proved equal to the base | sign-off `frozen`, `equiv` |
+| pins of the west, east and south edges unchanged, north pins in order | | PASS: 61 west, 108 south, 67 east same, 15 north lowered by 124.74 um | `make compare-pins` |
 | views committed and equal to the built ones | 4 of 4 | 4 of 4 | sign-off `rebuilt` |
 | signed off | SIGNOFF PASS (`--release` not run on this layout) | SIGNOFF PASS (`--release` not run on this layout) | runs/signoff.csv, runs/release-1.0.rst |
 
 Verification: all fourteen bench runs pass (twelve in sign-off's bench), the
 mutation check catches 30 of 30 mutants and 20 of 20 in control logic, and
 coverage is 99.1% of lines and 98.1% of branches (sign-off of commit
-1e56625), which CI requires to stay at 90% or more. `make
+568962e), which CI requires to stay at 90% or more. `make
 check-probes` shows each own check failing on a bad input: the reset check on
 an RTL copy without one reset, the deadline assertion on a late correction,
 the scan check on a swapped, dropped and SCE-tied flop, and the floorplan
@@ -141,7 +155,8 @@ Verilator. Other targets:
 | `make cts`, `make route`, `make finish` | clock tree with the port register leaves and early SRAM clocks, global and detailed route, fill and GDS |
 | `make eco` | three ECO rounds on the routed database against sign-off's parasitics, then report and GDS: the base revision's final database |
 | `make trim` | the trimmed revision as an ECO on a copy of the base revision's unfilled final database, then its own ECO rounds |
-| `make fill`, `make fill-trim` | each revision's fill: an antenna ECO for what the ECO rounds left, metal fill in the database, then report and GDS, then Activ and GatPoly fill in the GDS; the fill variant is the signed-off database |
+| `make function-synth`, `make function`, `make function-trim` | synthesis of the present RTL in a folder of its own (sign-off's netlist), and the functional ECO of each revision's routed database for registers that the RTL took out of reset; nothing changes on a layout of the present RTL |
+| `make fill`, `make fill-trim` | each revision's fill after its functional ECO: an antenna ECO for what the ECO rounds left, metal fill in the database, then report and GDS, then Activ and GatPoly fill in the GDS; the fill variant is the signed-off database |
 | `make density`, `make density-base`, `make density-trim` | the kit's density rules on each filled GDS (`signoff/pce_density.toml`, `signoff/pce_trim_density.toml`, drc alone), judged by `scripts/density_check.py` |
 | `make fill-estimate`, `make fill-timing` | what the fill costs the timing in the flow's extraction with the fill drawn as ground, and that estimate added to sign-off's slack (sign-off's extraction leaves fill out) |
 | `make signoff` | rebuilds both revisions and their fill, writes the views, runs `signoff` and `signoff --release` on each configuration and the density runs, and runs the own checks, the pin comparison and the routed-database probes |
@@ -168,11 +183,12 @@ placement and its timing repair run in `make place` and `make signoff`, and
 so do the scan and floorplan checks on each final database.
 
 `make signoff` rebuilds both revisions from a clean checkout: the base
-through its ECO at eight threads, then the trimmed ECO at ten threads beside
-the base's fill, views, sign-off, release and density runs and its own checks
-on five, then the trimmed revision's fill and views, its sign-off and release
-runs side by side beside its own checks, the pin comparison and the probes,
-and last its density run. `make release` runs only the two release runs.
+through its ECO at eight threads and the present RTL's own synthesis, then
+the trimmed ECO at ten threads beside the base's functional ECO, fill,
+views, sign-off, release and density runs and its own checks on five,
+then the trimmed revision's functional ECO, fill and views, its sign-off and
+release runs side by side beside its own checks, the pin comparison and the
+probes, and last its density run. `make release` runs only the two release runs.
 build/signoff/summary.txt lists every step as pass or FAIL.
 
 How long it takes depends on the machine. In the clean run of release 1.0
@@ -180,7 +196,9 @@ the base took 2 h 36 min to its final database at eight threads and the whole
 run about 5 h 16 min (runs/release-1.0.rst). One machine since took about
 2.3 times as long (runs/fill-base.rst); on the machine of the latest build
 the base took 3 h 03 min at twelve threads, its fill 21 min and its sign-off
-31 min at five (runs/rebuild-repaired.rst). A cut run goes on with a
+31 min at five (runs/rebuild-repaired.rst), and the functional ECO of
+commit 5322f6a 44 min for the base at eight threads and 17 min for the
+trimmed revision at ten (runs/table-write-reset.rst). A cut run goes on with a
 second `make signoff` in the same clone and build folder: each stage is
 redone only when the digest of its inputs changed, so finished stages are
 kept, and the sign-off runs, which are not stages, run again.
