@@ -112,6 +112,14 @@ s, DRC last, beside the base's sign-off)::
 Against the base's functional ECO database, ``frozen`` counts 185 cells
 added, 0 removed and 56 resized, with the logic proved equal.
 
+The release bars on the same databases, on commit 1d27978: ``signoff run
+signoff/pce.toml -D variant=fill -j 7 --release`` (1,376 s) gave ``SIGNOFF
+PASS pce: 31 passed``, and ``signoff run signoff/pce_trim.toml -D
+variant=fill -j 9 --release`` gave ``SIGNOFF PASS pce_trim: 32 passed``
+(1,172 s). Its first attempt, beside the base's release run, was stopped by
+the machine running out of memory (47 GB) during its routing check, and was
+run again alone.
+
 =============================  =====================  =====================  =====================  =====================
 figure                         base, 4bee04a layout   base, this layout      trimmed, 4bee04a       trimmed, this layout
 =============================  =====================  =====================  =====================  =====================
@@ -163,5 +171,6 @@ Not run
 
 - The kit's extra DRC rules on these layouts (release 1.0's layout passed
   them).
-- ``signoff run --release`` on these layouts.
 - A ``make signoff`` from an empty build folder at this commit.
+- The density runs (``make density-base``, ``make density-trim``) on these
+  layouts.

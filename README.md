@@ -38,6 +38,8 @@ function-trim`, eco/function.mk): 46 flops taken out of reset by tie cells,
   synthesis and to the RTL.
 - Trimmed revision: **SIGNOFF PASS** (commit 568962e, runs/signoff.csv),
   setup +0.119 ns, hold +0.031 ns.
+- `signoff run --release` on both configurations and the same databases
+  (commit 1d27978): SIGNOFF PASS each.
 
 The signed-off databases were built by `make eco` and `make trim` at the
 stage inputs of commit 4bee04a, then, at commit 568962e, `make function -o
@@ -69,7 +71,6 @@ Release 1.1, the block's own fill, is not done either:
 
 Not signed off or not checked:
 
-- `signoff run --release` was not run on the present layouts.
 - The kit's extra DRC rules are left out (`[decks] extra_rules = false`), as
   sign-off leaves them out at a release of over 10,000 cells, because they
   take most of the DRC time. Both unfilled final databases of release 1.0's
@@ -114,7 +115,7 @@ the flat timing.
 | only buffers, sizes and hold cells change in the trimmed revision | | 185 cells added, 0 removed, 56 resized; logic proved equal to the base | sign-off `frozen`, `equiv` |
 | pins of the west, east and south edges unchanged, north pins in order | | PASS: 61 west, 108 south, 67 east same, 15 north lowered by 124.74 um | `make compare-pins` |
 | views committed and equal to the built ones | 4 of 4 | 4 of 4 | sign-off `rebuilt` |
-| signed off | SIGNOFF PASS (`--release` not run on this layout) | SIGNOFF PASS (`--release` not run on this layout) | runs/signoff.csv, runs/release-1.0.rst |
+| signed off | SIGNOFF PASS, and with `--release` | SIGNOFF PASS, and with `--release` | runs/signoff.csv, runs/table-write-reset.rst |
 
 Verification: all fourteen bench runs pass (twelve in sign-off's bench), the
 mutation check catches 30 of 30 mutants and 20 of 20 in control logic, and
