@@ -256,8 +256,12 @@ def inject(netlist, chains, kind):
         edits[chain[101]] = ("SCD", scd[first])
         progress(f"inject: {first} left out of chain 0")
     else:
-        edits[first] = ("SCE", "1'b0")
-        progress(f"inject: SCE of {first} tied low")
+        # Tie every hundredth flop's SCE low, since a flop whose D follows its scan neighbour while
+        # shifting hides a single tied SCE from any shift test
+        tied = chain[100::100]
+        for name in tied:
+            edits[name] = ("SCE", "1'b0")
+        progress(f"inject: SCE of {len(tied)} flops of chain 0 tied low, first {first}")
     text = netlist.text
     for name in sorted(edits, key=lambda item: netlist.instances[item][2][0], reverse=True):
         pin, net = edits[name]
