@@ -346,7 +346,8 @@ fails with the expected message.
      - Traces the nine chains in the netlist written from a placed or routed
        database, compares them with the stitching, and shifts patterns
        through every chain in Verilator with the Liberty cell models.
-     - a swapped pair of SCD pins, a dropped flop, an SCE tied low
+     - a swapped pair of SCD pins, a dropped flop, SCE tied low on every
+       hundredth flop of chain 0
    * - ``make xcheck``
      - A four-state Icarus simulation of the RTL that fails when a control
        output (``seq_ready``, ``seq_locked``, ``east_valid``, ``east_last``,

@@ -123,8 +123,8 @@ coverage is 99.1% of lines and 98.1% of branches (sign-off of commit
 568962e), which CI requires to stay at 90% or more. `make
 check-probes` shows each own check failing on a bad input: the reset check on
 an RTL copy without one reset, the deadline assertion on a late correction,
-the scan check on a swapped, dropped and SCE-tied flop, and the floorplan
-check on a flipped SRAM. `make compare-pins-probe`, `make views-check-probe`
+the scan check on a swapped pair, a dropped flop and SCE-tied flops, and the
+floorplan check on a flipped SRAM. `make compare-pins-probe`, `make views-check-probe`
 and `make views-spef-probe` do the same for the pin comparison, the views
 check and the model session; `make signoff` runs these three.
 
